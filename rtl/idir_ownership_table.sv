@@ -1,0 +1,353 @@
+module idir_ownership_table
+  import idir_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          reset,
+  input  logic                          scan_en,
+  input  logic                          directory_ready,
+
+  // allocation by the bank arbiter
+  output logic                          entry_free,
+  output logic [ENTRY_BITS-1:0]         free_entry,
+  input  logic                          allocate,
+  input  logic                          allocate_own,
+  input  logic [BANK_BITS-1:0]          allocate_bank,
+  input  logic [SET_BITS-1:0]           allocate_set,
+  input  logic [REQ_ID_BITS-1:0]        allocate_id,
+  input  logic [SLOT_BITS-1:0]          allocate_slot,
+  input  logic [CORES-1:0]              allocate_mask,
+
+  // core acks
+  input  logic [CORES-1:0]              ack_valid,
+  input  logic [CORES*ENTRY_BITS-1:0]   ack_entry,
+
+  // grants to the banks
+  output logic [BANKS-1:0]              grant_valid,
+  input  logic [BANKS-1:0]              grant_ready,
+  output logic [BANKS*REQ_ID_BITS-1:0]  grant_id,
+
+  // pending-slot releases to the partitions
+  output logic [BANKS-1:0]              release_valid,
+  output logic [BANKS*SLOT_BITS-1:0]    release_slot,
+
+  output logic                          empty
+);
+
+  // entry state
+  logic [ENTRIES-1:0]                   valid;
+  logic [ENTRIES-1:0]                   own;
+  logic [ENTRIES-1:0][BANK_BITS-1:0]    bank;
+  logic [ENTRIES-1:0][SET_BITS-1:0]     entry_set;
+  logic [ENTRIES-1:0][REQ_ID_BITS-1:0]  id;
+  logic [ENTRIES-1:0][SLOT_BITS-1:0]    slot;
+  logic [ENTRIES-1:0][CORES-1:0]        mask;
+  logic [ENTRIES-1:0]                   has_predecessor;
+  logic [ENTRIES-1:0]                   has_successor;
+  logic [ENTRIES-1:0][ENTRY_BITS-1:0]   successor;
+
+  // allocation
+  logic [ENTRIES-1:0]                   free;
+  logic [ENTRIES-1:0]                   first_onehot;
+  logic [ENTRIES-1:0]                   second_candidates;
+  logic [ENTRIES-1:0]                   second_onehot;
+  logic [ENTRY_BITS-1:0]                first_index;
+  logic [ENTRY_BITS-1:0]                second_index;
+  logic                                 take_second;
+  logic [ENTRIES-1:0]                   allocate_onehot;
+
+  // acks, registered at the port
+  logic [CORES-1:0]                     ack_valid_port;
+  logic [CORES-1:0][ENTRY_BITS-1:0]     ack_entry_port;
+  logic                                 ack_clk;
+  logic [ENTRIES*CORES-1:0]             ack_clear;
+
+  // link of the previous cycle's allocation
+  logic                                 link_valid;
+  logic [ENTRY_BITS-1:0]                link_entry;
+  logic [BANK_BITS-1:0]                 link_bank;
+  logic [SET_BITS-1:0]                  link_set;
+  logic [ENTRIES-1:0]                   link_onehot;
+  logic [ENTRIES-1:0]                   link_match;
+  logic                                 link_found;
+
+  // release select
+  logic [BANKS-1:0]                     grant_reserved;
+  logic [ENTRIES-1:0]                   grant_busy;
+  logic [ENTRIES-1:0]                   eligible;
+  logic [ENTRIES-1:0]                   release_priority;
+  logic [ENTRIES-1:0]                   release_masked;
+  logic [ENTRIES-1:0]                   release_candidates;
+  logic [ENTRIES-1:0]                   release_onehot;
+
+  // release, one cycle after the select
+  logic                                 releasing;
+  logic [ENTRIES-1:0]                   releasing_onehot;
+  logic                                 released_own;
+  logic [BANK_BITS-1:0]                 released_bank;
+  logic [REQ_ID_BITS-1:0]               released_id;
+  logic [SLOT_BITS-1:0]                 released_slot;
+  logic                                 released_has_successor;
+  logic [ENTRY_BITS-1:0]                released_successor;
+  logic [ENTRIES-1:0]                   successor_clear;
+  logic [BANKS-1:0]                     grant_load;
+
+  // prefix or, bit i set when any bit at or below i is set, in log depth
+  function automatic logic [ENTRIES-1:0] prefix_or(input logic [ENTRIES-1:0] bits);
+    logic [ENTRIES-1:0] result;
+    result = bits;
+    for (int shift = 1; shift < ENTRIES; shift = shift * 2) begin
+      result = result | (result << shift);
+    end
+    return result;
+  endfunction
+
+  // free entry for the next cycle
+  // The two lowest free entries are searched a cycle ahead, and the second one is taken when the
+  // first is allocated now. Entries released now are found a cycle later.
+  assign free = ~valid;
+  assign first_onehot = free & ~(prefix_or(free) << 1);
+  assign second_candidates = free & ~first_onehot;
+  assign second_onehot = second_candidates & ~(prefix_or(second_candidates) << 1);
+
+  always_comb begin
+    first_index = '0;
+    second_index = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      first_index = first_index | (ENTRY_BITS'(i) & {ENTRY_BITS{first_onehot[i]}});
+      second_index = second_index | (ENTRY_BITS'(i) & {ENTRY_BITS{second_onehot[i]}});
+    end
+  end
+
+  assign take_second = allocate && free_entry == first_index;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      entry_free <= 1'b0;
+    else if (take_second)
+      entry_free <= second_candidates != '0;
+    else
+      entry_free <= free != '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_second)
+      free_entry <= second_index;
+    else
+      free_entry <= first_index;
+  end
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      allocate_onehot[i] = allocate && free_entry == ENTRY_BITS'(i);
+    end
+  end
+
+  // ack registers
+  always_ff @(posedge clk) begin
+    if (reset)
+      ack_valid_port <= '0;
+    else
+      ack_valid_port <= ack_valid & {CORES{directory_ready}};
+  end
+
+  idir_clock_gate u_ack_gate (
+    .clk         (clk),
+    .enable      (ack_valid != '0),
+    .test_enable (scan_en),
+    .gated_clk   (ack_clk)
+  );
+
+  always_ff @(posedge ack_clk) begin
+    ack_entry_port <= ack_entry;
+  end
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      for (int c = 0; c < CORES; c++) begin
+        ack_clear[i*CORES + c] = ack_valid_port[c] && ack_entry_port[c] == ENTRY_BITS'(i);
+      end
+    end
+  end
+
+  // chain link
+  // Entries are chained by bank and set, not by line, so that one predecessor pointer also orders a set
+  // probe behind every line of its set. An allocation is linked in the next cycle to keep the compare
+  // off the arbiter path, and may not release in that cycle. An entry in its release cycle is no longer
+  // a tail, because its successor pointer has already been read.
+  always_ff @(posedge clk) begin
+    if (reset)
+      link_valid <= 1'b0;
+    else
+      link_valid <= allocate;
+  end
+
+  always_ff @(posedge clk) begin
+    link_entry <= free_entry;
+    link_bank <= allocate_bank;
+    link_set <= allocate_set;
+  end
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      link_onehot[i] = link_valid && link_entry == ENTRY_BITS'(i);
+      link_match[i] = link_valid && valid[i] && !has_successor[i] && !link_onehot[i] && !releasing_onehot[i] && bank[i] == link_bank && entry_set[i] == link_set;
+    end
+  end
+
+  assign link_found = link_match != '0;
+
+  // release select
+  // An own entry waits while its bank's grant register is full or about to be loaded.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      grant_reserved[b] = grant_valid[b] || (releasing && released_own && released_bank == BANK_BITS'(b));
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      grant_busy[i] = own[i] && grant_reserved[bank[i]];
+      eligible[i] = valid[i] && mask[i] == '0 && !has_predecessor[i] && !link_onehot[i] && !releasing_onehot[i] && !grant_busy[i];
+    end
+  end
+
+  // round robin, the entry after the last release first
+  assign release_masked = eligible & release_priority;
+  assign release_candidates = release_masked != '0 ? release_masked : eligible;
+  assign release_onehot = release_candidates & ~(prefix_or(release_candidates) << 1);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      releasing <= 1'b0;
+      releasing_onehot <= '0;
+      release_priority <= '0;
+    end else begin
+      releasing <= eligible != '0;
+      releasing_onehot <= release_onehot;
+      if (eligible != '0)
+        release_priority <= prefix_or(release_candidates) << 1;
+    end
+  end
+
+  // released entry
+  always_comb begin
+    released_own = 1'b0;
+    released_bank = '0;
+    released_id = '0;
+    released_slot = '0;
+    released_has_successor = 1'b0;
+    released_successor = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      released_own = released_own | (own[i] & releasing_onehot[i]);
+      released_bank = released_bank | (bank[i] & {BANK_BITS{releasing_onehot[i]}});
+      released_id = released_id | (id[i] & {REQ_ID_BITS{releasing_onehot[i]}});
+      released_slot = released_slot | (slot[i] & {SLOT_BITS{releasing_onehot[i]}});
+      released_has_successor = released_has_successor | (has_successor[i] & releasing_onehot[i]);
+      released_successor = released_successor | (successor[i] & {ENTRY_BITS{releasing_onehot[i]}});
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      successor_clear[i] = released_has_successor && released_successor == ENTRY_BITS'(i);
+    end
+  end
+
+  // entries
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic                   entry_clk;
+    logic                   entry_own;
+    logic [BANK_BITS-1:0]   entry_bank;
+    logic [SET_BITS-1:0]    entry_index;
+    logic [REQ_ID_BITS-1:0] entry_id;
+    logic [SLOT_BITS-1:0]   entry_slot;
+
+    idir_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (allocate_onehot[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_own <= allocate_own;
+      entry_bank <= allocate_bank;
+      entry_index <= allocate_set;
+      entry_id <= allocate_id;
+      entry_slot <= allocate_slot;
+    end
+
+    assign own[i] = entry_own;
+    assign bank[i] = entry_bank;
+    assign entry_set[i] = entry_index;
+    assign id[i] = entry_id;
+    assign slot[i] = entry_slot;
+
+    always_ff @(posedge clk) begin
+      if (reset)
+        valid[i] <= 1'b0;
+      else if (allocate_onehot[i])
+        valid[i] <= 1'b1;
+      else if (releasing_onehot[i])
+        valid[i] <= 1'b0;
+    end
+
+    // mask, predecessor and successor mean nothing in a free entry, so they have no reset
+    always_ff @(posedge clk) begin
+      if (allocate_onehot[i])
+        mask[i] <= allocate_mask;
+      else
+        mask[i] <= mask[i] & ~ack_clear[i*CORES +: CORES];
+    end
+
+    always_ff @(posedge clk) begin
+      if (allocate_onehot[i])
+        has_predecessor[i] <= 1'b0;
+      else if (link_onehot[i])
+        has_predecessor[i] <= link_found;
+      else if (successor_clear[i])
+        has_predecessor[i] <= 1'b0;
+    end
+
+    always_ff @(posedge clk) begin
+      if (allocate_onehot[i])
+        has_successor[i] <= 1'b0;
+      else if (link_match[i])
+        has_successor[i] <= 1'b1;
+    end
+
+    always_ff @(posedge clk) begin
+      if (link_match[i])
+        successor[i] <= link_entry;
+    end
+  end
+
+  // grant and release registers
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      grant_load[b] = releasing && released_own && released_bank == BANK_BITS'(b);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      grant_valid <= '0;
+      release_valid <= '0;
+    end else begin
+      grant_valid <= grant_load | (grant_valid & ~grant_ready);
+      release_valid <= grant_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (grant_load[b]) begin
+        grant_id[b*REQ_ID_BITS +: REQ_ID_BITS] <= released_id;
+        release_slot[b*SLOT_BITS +: SLOT_BITS] <= released_slot;
+      end
+    end
+  end
+
+  assign empty = valid == '0 && grant_valid == '0;
+
+endmodule
