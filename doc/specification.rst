@@ -1,0 +1,693 @@
+Instruction directory specification
+===================================
+
+The instruction directory is the decoded-instruction inclusion directory of one cluster's shared L2. The
+die has 96 cores in 12 clusters of eight, and each cluster's four-bank L2 has one directory. For each L2
+line and each of the eight cores it keeps three holder bits (instruction cache, micro-op cache and
+in-flight fetch). A fill sets a bit and a core eviction clears one. An ownership request probes the cores
+that hold the line and is granted when every probed core has acknowledged. When a fill needs a way that
+holds another line, the directory back-invalidates that line's holders. The block is built in ASAP7 for
+900 MHz at SS, 0.63 V, 100 C. Ports, registers and the outcome of every request are specified in the
+Interface document, and this document gives the design behind them.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 26 22 24
+
+   * - level
+     - module
+     - instances
+     - configuration
+     - estimated placed cells
+   * - partition
+     - ``idir_bank``
+     - ``u_bank0`` to ``u_bank3``, one per L2 bank
+     - ``signoff/idir_bank.toml``
+     - 22,000 each
+   * - top
+     - ``idir``
+     - one
+     - ``signoff/idir.toml``
+     - 16,000 own
+
+The partition is hardened once and placed four times. Its request queue depth (``REQUEST_QUEUE_DEPTH``, 8
+to 24, default 16) is the sizing parameter, and it is set from the first placed cell count to come nearest
+22,000 placed cells. Constants are in the package ``idir_pkg``. The SRAMs, the clock gate and the
+synchronizer are used only through the wrappers ``idir_sram_256x64``, ``idir_regfile_32x46``,
+``idir_clock_gate`` and ``idir_sync``.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - clock
+     - period
+     - use
+   * - ``clk``
+     - 1.111 ns in ``func``, 10 ns in ``shift``
+     - Main clock of both levels. Memory BIST runs on it at speed.
+   * - ``tck``
+     - 20 ns
+     - TAP, top only, asynchronous to ``clk``.
+
+Uncertainty is 33 ps for setup and 8 ps for hold on both clocks in both modes. The two sign-off modes are
+``func``, with ``scan_en`` held at 0, and ``shift``, with ``scan_en`` held at 1. There is no divided clock.
+
+Three signals cross between ``clk`` and ``tck``. The BIST start level goes from ``tck`` to ``clk`` through
+``idir_sync``, and BIST done goes back the same way. The 40 fail bits are copied into ``tck`` only while
+the synchronized done is high, and the ``clk`` side holds them constant from before done rises, so they
+need no synchronizer. ``rst_n`` enters ``clk`` and ``trst_n`` enters ``tck`` through ``idir_sync``.
+
+Reset
+-----
+
+``rst_n`` resets the ``clk`` domain and ``trst_n`` the TAP. Neither reaches the other domain. No ASAP7 scan
+flop has an asynchronous reset, so registers that hold state reset synchronously. ``rst_n`` passes a
+two-stage synchronizer at the top, which feeds the top's ``clk`` logic and the four partitions, and each
+partition registers it once more. ``trst_n`` is synchronized into ``tck`` in the same way and resets the TAP
+controller, its instruction register and the BIST start level. Registers that are fully written before they
+are read (data fields of queues and pipeline stages, free entries of tables) have no reset.
+
+The fill stage has no reset, because the bus belongs to the neighbor and a reset of this block must not
+drop its beats. A ``rst_n`` alone empties the directory and every queue and table, stops a BIST run, runs
+the initialization sweep and holds ``core_dir_ready`` and ``bank_dir_ready`` low until it ends. A
+``trst_n`` alone leaves all ``clk`` traffic and a BIST run in progress untouched. The exact behaviour at the
+ports, including the first cycle after each reset, is given in the Interface document, section Reset.
+
+Partition
+---------
+
+Each partition holds 256 sets of 8 ways for one L2 bank. A request address is ``{tag[27:0], set[7:0]}``.
+
+Macros and word layouts
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Tags sit in four ``fakeram_256x64`` macros and presence in four more. Tag macro ``m`` (``m`` = 0 to 3)
+holds ways ``2m`` (bits 31:0) and ``2m+1`` (bits 63:32) of every set at the address of the set, and
+presence macro ``m`` holds the same two ways. The two ways of a word are partners.
+
+.. list-table:: Tag way, 32 bits
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - bits
+     - field
+     - meaning
+   * - 27:0
+     - tag
+     - Line tag.
+   * - 28
+     - valid
+     - The way holds a line.
+   * - 29
+     - use
+     - Set when the way is filled or hit by a fill, cleared when its partner is.
+   * - 30
+     - parity_low
+     - ``^{tag[13:0], valid}``.
+   * - 31
+     - parity_high
+     - ``^{tag[27:14], use}``.
+
+.. list-table:: Presence way, 32 bits
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - bits
+     - field
+     - meaning
+   * - 23:0
+     - holders
+     - Bit ``3c+s`` for core ``c`` and structure ``s`` (0 instruction cache, 1 micro-op cache, 2 fetch).
+   * - 24
+     - pending
+     - Probe-pending, an advisory copy of the pending table.
+   * - 29:25
+     - check
+     - SEC-DED check bits ``check[4:0]``.
+   * - 30
+     - overall
+     - Overall parity.
+   * - 31
+     - spare
+     - Written 0, never checked.
+
+The macros have no write mask, so every write rewrites both ways of a word. The way that the lookup does
+not change is written back exactly as it was last written, either as read or as forwarded from the older
+lookup, and is never re-encoded. An uncorrectable error in it therefore stays visible.
+
+SEC-DED code
+~~~~~~~~~~~~
+
+The code protects the 25 data bits ``d[24:0] = {pending, holders}``. It is a Hamming code over positions 1
+to 31 with check bit ``k`` at position ``2^k`` (``k`` = 0 to 4). The data bits take the positions that are
+not powers of two in ascending order, so ``d[0]`` to ``d[3]`` sit at 3, 5, 6 and 7, ``d[4]`` to ``d[10]`` at
+9 to 15, and ``d[11]`` to ``d[24]`` at 17 to 30. Position 31 holds no bit. Check bit ``k`` is the XOR of the
+data bits whose position has bit ``k`` set. The overall bit is the XOR of ``d[24:0]`` and ``check[4:0]``, so
+the all-zero word is a code word.
+
+On a read, the syndrome ``s`` is the recomputed check XOR the stored check, and ``o`` is the XOR of all 31
+stored bits (data, check and overall).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - syndrome
+     - result
+   * - ``s`` = 0, ``o`` = 0
+     - Clean.
+   * - ``o`` = 1
+     - Single error, corrected. ``s`` names the position, and ``s`` = 0 means the overall bit. An error
+       on a check or overall bit leaves the data as read.
+   * - ``s`` != 0, ``o`` = 0
+     - Uncorrectable.
+
+Tag parity
+~~~~~~~~~~
+
+Parity is even. A tag way is good when ``^{tag[13:0], valid}`` equals bit 30 and ``^{tag[27:14], use}``
+equals bit 31, so every one of its 32 bits is covered and the all-zero way is good. When a write changes
+only a use bit, bit 31 is flipped with it rather than recomputed from a tag that may be wrong. A way with bad
+parity is dropped from the hit in the compare cycle.
+
+With ``ECC_ENABLE`` at 0 neither code is checked or corrected, and ways and holders are used as read. Both
+codes are still written.
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 54
+
+   * - unit
+     - module
+     - job
+   * - request queue
+     - ``idir_request_queue``
+     - FIFO of ``REQUEST_QUEUE_DEPTH`` requests with a bypass register. Issues the head only on the issue
+       phase and only when the probe buffer and, for an own request, the pending table have room.
+   * - tag compare and victim select
+     - ``idir_tag_lookup``
+     - Reads the four tag macros, compares eight ways, decides hit, victim, recovery or replay, and writes
+       tag and use bits.
+   * - presence read-modify-write
+     - ``idir_presence_rmw``
+     - Reads one presence macro, checks and corrects it (``idir_secded_decode``), updates holder and
+       probe-pending bits, re-encodes (``idir_secded_encode``), writes back and forms the probe message.
+   * - pending table
+     - ``idir_pending_table``
+     - Own rounds in flight, searched by set at issue, written by own lookups, cleared by ``release_*``.
+   * - probe issue
+     - ``idir_probe_issue``
+     - Probe messages in a skid buffer of at least three entries under ``probe_ready``.
+   * - memory BIST
+     - ``idir_bank_bist``
+     - March C- on the eight macros at speed and the initialization sweep (``idir_march``).
+
+Pipeline
+~~~~~~~~
+
+A free-running phase toggle, reset to a fixed value, allows a lookup to issue only on one phase. Every
+lookup therefore reads the tag macros on one parity of edges and writes them on the other, and the same
+holds for the presence macros, so no read meets a write on these single-port macros. Edges are counted from
+the edge at which the request is accepted (edge 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - edge
+     - action
+   * - 0
+     - Request written into the queue, or into the bypass register when the queue is empty.
+   * - 1 (2 off phase)
+     - The head drives the set to all four tag macros, which are all enabled. The pending table is
+       searched by the head's set and tag, and the result is registered.
+   * - 2
+     - Eight ways compared, bad-parity ways dropped from the hit. Hit way, victim, recovery way or replay
+       decided. Exactly one presence macro is enabled and captures its word. An own lookup allocates its
+       pending slot. The head is popped unless the lookup replays.
+   * - 3
+     - Presence word checked and corrected, and registered. Tag write register loaded with the new tag or
+       use bits.
+   * - 4
+     - Holder bits updated and re-encoded into the presence write register. Tag macro written. Probe
+       message registered into the skid buffer, which drives ``probe_*``.
+   * - 5
+     - Presence macro written. The top's bank arbiter takes the message, allocates an ownership entry and
+       writes the probes into the core queues, or into a core port register through the empty-queue
+       bypass.
+   * - 5 or 6
+     - Probe valid on the core port through the bypass. Through the queue macro it takes two cycles more.
+
+An uncontended own request reaches the core port 5 or 6 cycles after acceptance, against the limit of 7.
+The bypass into the core port register is therefore mandatory.
+
+Forwarding
+~~~~~~~~~~
+
+The tag write of a lookup lands after the tag read of the next lookup, and its presence write after the
+next one's presence read, so both stages forward. A younger lookup two cycles behind an older one on the
+same set takes, way by way, the ways that the older lookup changed from the older one's tag write register,
+and its other ways from its own read. A younger lookup on the same presence word takes only the way that the
+older one changed, as its updated data bits, and its other way from its own corrected read. Forwarding a
+whole word would overwrite the younger lookup's partner way with the older lookup's stale copy of it.
+
+The same-set loop runs from the updated-data register through the forward mux into the corrected-word
+register, and from there through the holder update back to the updated-data register, one step a cycle.
+SEC-DED decode sits before the mux on the macro's read path and encode after the update on the write path,
+so neither is inside the loop.
+
+Pending table
+~~~~~~~~~~~~~
+
+The pending table is the authority on own rounds in flight, because victim select needs the pending state
+of all eight ways at edge 2, before any presence word is read. It has ``PENDING_SLOTS`` = 40 slots of
+``{valid, set, way, hit, tag}``. An own lookup allocates the lowest free slot at edge 2, with its way for a
+hit and with its tag in every case. The probe message carries the slot (``probe_slot``), and the top frees
+it with ``release_valid`` and ``release_slot`` in the cycle that it sends the grant. A release is always
+accepted, takes one cycle and touches no macro, so it costs no lookup slot.
+
+The probe-pending bit of every presence word written is rewritten from the way mask that the lookup found
+in the table, plus its own allocation. The bit is advisory and nothing reads it for a decision.
+
+Slots are held from edge 2 of an own lookup until the release. At most 32 are held by rounds in the
+ownership table and at most 5 more by messages between edge 2 and the arbiter (two pipeline stages and a
+three-entry skid buffer), so at most 37 of the 40 are in use and the issue condition on a free slot does not
+bind in operation.
+
+Requests and replay
+~~~~~~~~~~~~~~~~~~~
+
+The outcome of each request type is listed in the Interface document, section Requests. The lookup decides
+it at edge 2. A replay writes nothing and sends no probe, and the request stays at the head of the queue
+and issues again in the next issue slot, so the bank's order is kept. A lookup replays in three cases:
+
+#. A way of the set, enabled or not, has bad tag parity. The lookup recovers the lowest such way instead
+   (below), and the request then replays.
+#. A fill finds its line in the pending table. It matches any slot with its set and tag, whether that slot
+   was allocated by a hit or a miss. Matching hit slots by way alone misses a line whose way was
+   recovered while its own round was in flight.
+#. A fill misses and has no eligible victim, because every enabled way is pending or bad.
+
+Victim selection
+~~~~~~~~~~~~~~~~
+
+A way is eligible when it is enabled in ``WAY_ENABLE``, is not the way of a pending hit slot, and has good
+parity. The victim is the lowest invalid eligible way, else the lowest eligible way with use 0, else the
+lowest eligible way. The fill writes the new tag valid with use 1 and good parity, clears the partner's use
+bit, and writes presence with the requester's bit alone. A valid victim with holders gets a
+back-invalidation round (kind 1) for the old line. Disabled ways still hit, so a line is never lost from
+tracking by a change of ``WAY_ENABLE``.
+
+Recovery
+~~~~~~~~
+
+Recovery keeps a core from holding a line that the directory no longer tracks. With ``ECC_ENABLE`` at 1:
+
+* A bad-parity tag way ``r`` is recovered by the first lookup in its set. That lookup reads ``r``'s presence
+  word and sends a set probe (kind 2) to its holders, or to all eight cores when the word is uncorrectable,
+  and no probe when the holders are zero. It writes tag way ``r`` and presence way ``r`` as zero.
+  Because the tag cannot be trusted, the set probe names only the bank and set, and the cores invalidate
+  every instruction-side line there. Any way with bad parity is thus treated as occupied and is recovered
+  before it is reused and before an own request in its set is granted.
+* An uncorrectable presence word on the way that a lookup touches is treated as held by every core. An own
+  request probes all eight cores, a fill hit or evict hit back-invalidates the line at all eight cores, and
+  a fill miss back-invalidates the victim's old line at all eight cores.
+* A correctable error is written back corrected when the lookup changes that way, and left as it is
+  otherwise.
+
+Initialization sweep and BIST
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After reset the partition writes zero to all 256 addresses of its eight macros, one address a cycle in all
+eight at once. An all-zero word is an invalid tag way with good parity and a clean presence way without
+holders. ``req_ready`` is low until the sweep ends, when ``init_done`` rises.
+
+A ``bist_start`` pulse runs March C- on the eight macros at speed, one operation a cycle in all eight at
+once (2,560 cycles for 256 words). The elements are up write 0, up read 0 write 1, up read 1 write 0, down
+read 0 write 1, down read 1 write 0, and down read 0. ``bist_done`` is then set with ``bist_fail[7:0]`` (bit
+``m`` for tag macro ``m`` when ``m`` is below 4, else presence macro ``m-4``) and held until the next start,
+and the sweep follows. ``init_done`` is low from the start until the sweep ends.
+
+``empty`` is high when the request queue is empty, no lookup is in flight and the skid buffer is empty.
+``req_ready`` is a register output, and no request is accepted in reset.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - unit
+     - module
+     - job
+   * - bank arbiter
+     - ``idir_bank_arbiter``
+     - Round-robin over the four partitions' probe messages, one a cycle, only while an ownership entry is
+       free. Allocates the entry and writes every probe of the round in the same cycle.
+   * - configuration decoder
+     - ``idir_config_decoder``
+     - Decodes config packets from bank 0 into the configuration registers.
+   * - ownership table
+     - ``idir_ownership_table``
+     - 32 entries. Takes up to eight acks a cycle and releases at most one entry a cycle.
+   * - probe queues
+     - ``idir_probe_queue``
+     - One per core, 32 entries in a ``fakeregfile_32x46``, sent under the core's credits.
+   * - fill stage
+     - ``idir_fill_stage``
+     - 577 registers without reset. The data registers are clock-gated by ``fill_in_valid``.
+   * - TAP
+     - ``idir_tap``
+     - IEEE 1149.1 controller with ``IDCODE``, ``BYPASS``, ``BIST_START`` and ``BIST_STATUS``.
+   * - BIST control
+     - ``idir_bist_control``
+     - Takes the start from ``tck``, drains the block, starts the partitions' BIST, runs the probe-queue
+       March and returns done and fail bits to ``tck``.
+
+Request path
+~~~~~~~~~~~~
+
+Bank ``b``'s request goes to ``u_bank<b>``. Config packets on bank 0 go to the configuration decoder and
+never to ``u_bank0``, and those on banks 1 to 3 are accepted and dropped. ``bank_req_ready[b]`` is the
+partition's ``req_ready`` while the directory is ready and BIST has not closed the ports, and it does not
+depend on the op. Bank 0 therefore also waits for its partition before it takes a config packet. The
+decoder writes its registers at the edge that accepts the packet.
+
+Bank arbiter and ownership table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The arbiter grants one partition's message a cycle (``probe_ready[b]`` is the grant), allocates the lowest
+free ownership entry and writes a probe for every core with a nonzero holder triple into that core's queue,
+or into its port register through the bypass, in the same cycle. A set probe goes out with struct bits 0.
+
+An entry holds ``{valid, kind, bank, id, slot, line, setwide, mask[7:0]}`` and its link to a predecessor
+and successor. An entry allocated in cycle ``t`` is linked in cycle ``t+1`` behind the youngest valid entry
+of the same bank and set, which keeps the compare off the arbiter path, and neither entry may release during
+that cycle. Chaining by set orders every round of a set, so a set probe is behind every earlier round of its
+set and every later round of the set is behind it. Rounds of different lines in one set are ordered as a
+side effect. Acks clear mask bits, up to eight a cycle. An entry releases when its mask is empty and it has
+no predecessor. At most one entry releases a cycle, chosen round-robin among the candidates, and an own
+entry is a candidate only while its bank's grant register is free. An own entry's release loads
+``bank_grant_*`` for its bank and drives ``release_*`` to its partition in the same cycle. Back-invalidation
+and set-probe entries release silently. Every own request allocates an entry, even with no holders, so it
+gets exactly one grant and its slot exactly one release.
+
+Probe queues
+~~~~~~~~~~~~
+
+Each core's queue is a ``fakeregfile_32x46`` with 32 entries. Every probe belongs to an ownership entry and
+a round probes a core at most once, so a queue can never overflow. A probe goes straight into the port
+register when nothing is queued or being read ahead of it, and otherwise through the macro, which takes two
+cycles. A probe is sent while the core's outstanding count is below its ``CREDITS`` register, and it counts
+as outstanding from the cycle it is committed to the port.
+
+Directory ready
+~~~~~~~~~~~~~~~
+
+``core_dir_ready`` and ``bank_dir_ready`` are one register, low in reset, until every partition's
+``init_done`` is high, and while BIST runs. While it is low the top ignores acks and credits and sends no
+grant, and the bank ports are closed.
+
+BIST control
+~~~~~~~~~~~~
+
+The start level from the TAP crosses into ``clk`` through ``idir_sync``. A rising-edge detector takes a
+start, and its previous-value register resets to 1, so a level held high in the TAP across ``rst_n`` does
+not start BIST again. On a start, the controller clears done, closes the four bank ports and waits for every
+partition's ``empty``, empty probe queues and an empty ownership table. Cores go on acknowledging meanwhile,
+so the drain ends. It then pulses ``bist_start`` to the partitions, drops the directory ready and runs March
+C- on the eight probe-queue macros. When all have finished it sets done with the 40 fail bits
+(``fail[8b+m]`` for bank ``b``'s macro ``m``, ``fail[32+c]`` for probe queue ``c``), and the directory ready
+rises again after the partitions' sweeps. A started run finishes even if ``trst_n`` falls.
+
+Protocol
+--------
+
+The rules below decide what a request finds when rounds overlap. The message-level model checks them, and
+the Interface document states their outcome at the ports.
+
+* A fill to a line with an own round in flight waits at the head of its bank's queue until the round's grant
+  is issued. Without this the fill would list a core whose data the L2 returned before the store.
+* An own request that misses leaves a pending slot by its line address and gets an ownership entry with an
+  empty mask. It is granted when every earlier round of its set has ended.
+* An own request behind a back-invalidation of the same line is granted only after every core probed by the
+  back-invalidation has acknowledged. Otherwise a miss-and-grant could overtake the invalidation of a copy
+  that a core still holds.
+* A core eviction racing a probe of the same line is harmless. The core acknowledges the probe whether or not
+  it holds the line, and the eviction clears a bit that is already clear or removes the core from a round not
+  yet looked up.
+* A set probe is ordered behind every earlier round of its bank and set, and every later round of that set
+  is ordered behind it.
+* Every probe invalidates the line in all three structures, including a fetch in flight, whatever its struct
+  bits say. A fill that the directory took after a back-invalidation was sent can then only list a core that
+  holds nothing, which is safe.
+* The L2 bank holds a fetch's data for a line while it has an own request for that line that is not yet
+  granted. A core then never receives the old data of a line after the store was ordered ahead of it.
+
+The message-level model has two cores, one bank, one set of two ways, three lines, three ownership entries,
+two pending slots and a queue of three. It checks that every copy a core holds is current and listed,
+that one line sits in at most one way, and that the directory drains. It leaves out the other banks, whose
+lines never meet this bank's. A cycle-level model of the bank pipeline covers the
+phase rule, both forwarding paths, the pending table and the release path. ``make model`` runs both.
+
+Floorplan
+---------
+
+The sizes below are derived estimates. The first synthesis and placement replace them with measured
+figures.
+
+Partition floorplan
+~~~~~~~~~~~~~~~~~~~
+
+The partition is a 1.6:1 rectangle at 53% starting utilization (cells and macros over the core), routed on
+M1 to M6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - estimate
+   * - 22,000 cells at about 0.12 um2 (a sixth are 0.36 um2 scan flops)
+     - 2,640 um2
+   * - eight ``fakeram_256x64``, 16.72 x 42 um
+     - 5,618 um2
+   * - core at 53%
+     - 15,580 um2
+   * - core at 1.6:1
+     - 158 x 99 um
+
+A column of four macros is 168 um tall and needs a core taller than about 172 um. At 1.6:1 that core is
+107.5 um wide and 18,490 um2, and at 53% it leaves room for 4,180 um2 of cells, about 35,000 cells. The
+orientation is therefore taken from the first synthesis. The expected partition is wide, with its port edge
+on a short side. Its macros then stand as four columns of two (84 um tall), paired so that a tag column with
+its pins facing east and a presence column with its pins facing west share one channel. Each channel holds
+its ways' compare, victim-select share and presence read-modify-write, and the 8-way hit and victim decision
+joins the two pairs. Request queue, pending table and probe issue sit between the ports and the macros. If
+the cells exceed 4,200 um2 the partition stands upright with two facing columns of four. The master has its
+ports on its west edge, request pins toward one end and probe and release pins at the middle.
+
+The hit path (tag macro output, 8-way compare, presence enable within one cycle) is the partition's
+critical path and sets this arrangement.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The top places the partitions in two columns of two with a spine between them. ``u_bank0`` (south-west) and
+``u_bank2`` (north-west) are placed MY, ``u_bank1`` (south-east) and ``u_bank3`` (north-east) R0, so every
+partition has its ports on the spine and its outer edges on the die edge. The channel between the two
+partitions of a column is at most 10 um and carries the test pins' wiring from the west edge. The spine
+holds the top logic, the probe-queue macros in its north half near the core ports, and the fill stage as a
+band at mid-height, so that 577 fill wires run in each half. Bank ports and the fill input are on the south
+edge, core ports and the fill output on the north edge, test pins on the west edge, and ``clk`` and
+``rst_n`` on the south edge at the spine. The top routes to M7 and crosses the partitions on M7 only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - estimate
+   * - vertical wires in the north half of the spine (577 fill output, 433 core ports, control)
+     - about 1,040
+   * - M5 (48 nm pitch) and M7 (64 nm pitch) tracks
+     - 36.5 a micron
+   * - width for 1,040 wires at 70% use
+     - 41 um
+   * - spine width, with room for supply straps, the probe-queue macros and the top's cells
+     - 80 um
+   * - die width, 2 x 158 + 80
+     - 396 um
+   * - die height, 2 x 99 + 10
+     - 208 um
+   * - die area
+     - 0.082 mm2
+
+The spine's width is set by routing, not by cells. The top's 16,000 cells (about 1,920 um2) and eight
+``fakeregfile_32x46`` macros (6.08 x 16.8 um, 817 um2 together) fill about a sixth of an 80 by 208 um
+spine.
+
+Clocking
+--------
+
+``clk`` enters at the south edge of the spine. Registers are clock-gated by the valid bit of the pipeline
+stage or queue entry they belong to, through ``idir_clock_gate`` around the ASAP7 ICG with its test enable
+on ``scan_en``. Gating a whole unit by its activity would clock the lookup pipeline half the time at quarter
+load, so no unit-wide gate is used. In idle no gate opens and no macro is enabled.
+
+Gates near the root add insertion delay to the registers behind them. The macros' clock pins and the
+registers of the same-set loop and the hit path are therefore balanced against each other by the clock tree,
+because the hit path runs from a macro's clock to a register and the loop has no slack to give.
+
+Every macro input needs 50 ps of hold at every corner. A tag or presence macro has 74 inputs, so a
+partition has 592, and buffering each for hold would take about five buffers an input, some 3,000 cells a
+partition. The macros are instead clocked slightly ahead of the registers that drive them, which also
+helps the hit path, and the partition's cell count is taken after that choice.
+
+Power
+-----
+
+Grid
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - level
+     - layers
+   * - partition
+     - M1 and M2 followpins, M5 vertical straps (also over the macros, joining their M4 rails), M6
+       horizontal straps, which are the block's supply pins.
+   * - top
+     - The partition's layers in the spine, M7 vertical straps over the whole die landing on the
+       partitions' M6 pins, M8 horizontal and M9 vertical straps.
+
+VDD and VSS bumps alternate on one 50 um array across the die, about 8 by 4 bumps. Each bump has a 25 um
+square pad and is given to sign-off as the points where M9 straps pass under its pad, not as one point,
+because M9 is thin and a single feed point overstates the drop. The grid generator can drop a via whose
+landings do not enclose its cut and carry on (OpenROAD pull request on generated-via enclosure in the PDN
+generator, section "Consequences and limits"). The PDN stage at each level therefore fails on any such
+message, and ``check_power_grid`` must pass for both nets at both levels.
+
+IR drop
+~~~~~~~
+
+Static IR drop must be at most 3% per rail at 1.25 times full-load power. Sign-off measures it at the
+workload's own power, and the drops of the two levels add, so the budget is shared at full load as 2.0% for
+the top (14 mV at 0.7 V) and 0.4% for a partition (2.8 mV). Together they give 2.4% at full load and 3.0% at
+1.25 times. The top's IR run must include every partition's full-load power with its SRAMs, because the
+partitions draw nearly all the current that flows through the top's M7 to M9 straps. Each partition
+therefore counts at the top with its own full-load run.
+
+Macro power
+~~~~~~~~~~~
+
+For IR a ``fakeram_256x64`` draws 1.5 mW busy and 0.1 mW idle, and a ``fakeregfile_32x46`` 0.5 mW. That is
+12 mW a partition, 4 mW for the probe queues and 52 mW for the die, about 0.63 W/mm2 over 0.082 mm2 before
+any standard cell. Sign-off adds the locked busy figures to the macros' Liberty power. The kit's macro views
+carry placeholder power (1.345 pJ a clock edge and 129 uW of leakage), which is 2.55 mW for a
+``fakeram_256x64`` and 4.97 mW for a ``fakeregfile_32x46`` at 900 MHz whether enabled or not, 121 mW over
+the 40 macros. The flow therefore builds run-time copies of the two macro views outside the repository, with
+the kit's timing unchanged and no internal or leakage power, and names them under ``[[macro]]`` at both
+levels. The specified figures are then the only macro power that sign-off sees.
+
+Workloads
+~~~~~~~~~
+
+All workloads run at TT, 0.7 V, 25 C.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - workload
+     - traffic
+   * - full
+     - Every bank accepts a request every other cycle, alternating ownership requests to lines that all
+       eight cores hold with fills and evictions that hit. The lines are preloaded before the measured
+       window, which is shorter than the preloaded lines last. The fill bus carries a beat every other
+       cycle.
+   * - quarter
+     - The same mix at one request per bank every eighth cycle, and a fill beat every eighth cycle.
+   * - idle
+     - Clock running, no requests, no fill beats, no SRAM enabled.
+
+Idle standard-cell power must be at most 15% of full load, and quarter load at most 40%.
+
+Full load fills the arbiter, the queue write ports, the core ports, the acks and the grants at exactly 100%
+(one ownership round a cycle over the die, each to all eight cores). Each bank keeps its interval of 2.0
+only while an entry lives at most 32 cycles, which the core's ack bound of 16 cycles provides.
+
+Test
+----
+
+Plain flops are swapped for SDFH scan flops by an odb script after floorplan and stitched after global
+placement, in 8 chains in each partition and 8 in the top, 40 scan ports in all. The partition's scan ports
+stand in its RTL with ``scan_out`` tied to 0. TAP registers, including the negative-edge ``tdo`` flop, and
+synchronizer stages are not scanned.
+
+Memory BIST covers all 40 macros at 900 MHz. The TAP starts it and reads back 40 fail bits and done, each
+partition tests its own eight macros and the top its eight probe queues. A run is taken only with the ports
+closed and the block drained, it is followed by the initialization sweep, and it leaves the directory empty.
+
+Margins
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - quantity
+     - design
+     - limit
+     - margin
+   * - lookup, request port to probe on a core port
+     - 5 or 6 cycles
+     - 7 cycles
+     - 1 cycle
+   * - bank request interval at full load
+     - 2.0 cycles
+     - 2.0 cycles
+     - none, held by the ack bound
+   * - ownership entry lifetime at full load
+     - about 20 cycles
+     - 32 cycles
+     - about 12 cycles
+   * - pending slots in use
+     - at most 37
+     - 40
+     - 3
+   * - probe queue depth
+     - 32 probes at most
+     - 32
+     - exact by construction
+   * - channel between partitions
+     - 10 um
+     - 10 um
+     - none
+   * - static IR drop at 1.25 times full load
+     - 2.5% top, 0.5% partition
+     - 3.0%
+     - none
+   * - SLVT cells
+     - as few as timing allows
+     - 32% of cells
+     -
+
+The entry lifetime adds the probe's path to the core port (one to three cycles), the ack bound (16 cycles),
+the ack register and the release, which is one a cycle.
+
+The port budgets leave 634 ps inside the block on bank port paths (1,111 ps less 444 ps and the 33 ps of
+uncertainty), 522 ps on core port paths and 578 ps on the fill bus, in and out alike.
