@@ -1,6 +1,15 @@
 include = "signoff/idir.limits.toml"
 design = "designs/idir.json"
 
+[vars]
+load = "workload"
+
+# power per workload: -D load=quarter or -D load=idle selects another run of the bench
+[power]
+workload = "test=$load"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
 [files]
 synth = "build/flow/idir/1_synth.v"
 odb = "build/flow/idir/final.odb"

@@ -1,6 +1,15 @@
 include = "signoff/idir_bank.limits.toml"
 design = "designs/idir_bank.json"
 
+[vars]
+load = "workload"
+
+# power per workload: -D load=quarter or -D load=idle selects another run of the bench
+[power]
+workload = "test=$load"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
 [files]
 synth = "build/flow/idir_bank/1_synth.v"
 odb = "build/flow/idir_bank/final.odb"
@@ -21,6 +30,13 @@ lib = { typical = "build/views/fakeram_256x64.lib" }
 model = ["sim/fakeram_256x64.v"]
 
 # partition port budgets, derived from the top's bank ports and the spine's own delay
+# the top's probe queues, for the bench, which runs the whole top
+[[macro]]
+name = "fakeregfile_32x46"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
+lib = { typical = "build/views/fakeregfile_32x46.lib" }
+model = ["sim/fakeregfile_32x46.v"]
+
 [[timing.port]]
 name = ["req_*", "rst_n"]
 modes = ["func"]
