@@ -1,7 +1,7 @@
 module idir_bank
   import idir_pkg::*;
 #(
-  parameter int REQUEST_QUEUE_DEPTH = 16
+  parameter int REQUEST_QUEUE_DEPTH = 24
 ) (
   input  logic                            clk,
   input  logic                            rst_n,
