@@ -1,0 +1,57 @@
+SIGNOFF_CORES ?= 2
+FLOW_CORES ?= 8
+SIGNOFF := signoff run -j $(SIGNOFF_CORES)
+FLOW := $(MAKE) --no-print-directory -C flow NUM_CORES=$(FLOW_CORES)
+
+.PHONY: test model bench place place-bank place-top signoff clean
+.PHONY: test-function-bank test-function-top test-flow-bank test-early-bank test-synth-top test-early-top test-floorplan
+
+# the test command: function at both levels, the partition through placement,
+# early sign-off at both levels and the floorplan check
+test:
+	scripts/run_tests.sh function-bank function-top flow-bank,early-bank,floorplan synth-top,early-top
+
+test-function-bank:
+	$(SIGNOFF) signoff/idir_bank.toml --only lock,design,bench,mutants --out build/signoff/function_bank
+
+test-function-top:
+	$(SIGNOFF) signoff/idir.toml --only lock,design,bench,mutants --out build/signoff/function_top
+
+test-flow-bank:
+	$(FLOW) place LEVEL=idir_bank
+
+test-early-bank:
+	$(SIGNOFF) signoff/idir_bank.toml --early build/flow/idir_bank/3_3_place.odb --out build/signoff/early_bank
+
+test-synth-top:
+	$(MAKE) --no-print-directory -C flow synth LEVEL=idir NUM_CORES=4
+
+test-early-top:
+	$(SIGNOFF) signoff/idir.toml --early build/flow/idir/1_synth.v --out build/signoff/early_top
+
+# the check must also be seen to fail on a bad setting
+test-floorplan:
+	mkdir -p build/test
+	$(MAKE) --no-print-directory -C flow check LEVEL=idir_bank
+	$(MAKE) --no-print-directory -C flow check LEVEL=idir_bank \
+	  CHECK_SETTINGS=$(CURDIR)/tests/cases/check_floorplan_partition_on_m7.tcl > build/test/floorplan_bad.log 2>&1; \
+	  test $$? -ne 0 && grep -q "FAIL: setting max_layer M7" build/test/floorplan_bad.log
+
+# protocol models, outside CI
+model:
+	$(MAKE) --no-print-directory -C murphi model
+
+bench:
+	$(SIGNOFF) signoff/idir.toml --only bench --out build/signoff/bench_top
+
+place-bank:
+	$(FLOW) place LEVEL=idir_bank
+
+place-top: place-bank
+	$(FLOW) abstract image LEVEL=idir_bank
+	$(FLOW) place image LEVEL=idir
+
+place: place-top
+
+clean:
+	rm -rf build/flow build/signoff build/test build/views

@@ -1,0 +1,148 @@
+LEVEL ?= idir_bank
+NUM_CORES ?= 8
+
+ROOT := $(abspath $(CURDIR)/..)
+VIEWS := $(ROOT)/build/views
+BUILD := $(ROOT)/build/flow/$(LEVEL)
+LOGS := $(BUILD)/logs
+HASH := $(BUILD)/hash
+ORFS_WORK := $(BUILD)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(LEVEL)/base
+
+export LEVEL BUILD
+export SETTINGS := $(CURDIR)/$(LEVEL)/settings.tcl
+export SDC_FILE := $(ROOT)/constraints/$(LEVEL).sdc
+export ORFS_VARS := $(ORFS_WORK)/objects/asap7/$(LEVEL)/base/vars.tcl
+
+# DFFHQx4 has no scan twin; the platform's own list is repeated because the
+# platform overwrites any list given in the design's configuration
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(LEVEL)/config.mk \
+  WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
+
+RTL := $(sort $(wildcard $(ROOT)/rtl/*.sv))
+KIT_VIEWS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib
+MACRO_VIEWS := $(VIEWS)/fakeram_256x64.lib $(VIEWS)/fakeregfile_32x46.lib
+COMMON := $(CURDIR)/scripts/libraries.tcl $(CURDIR)/scripts/setup.tcl $(SETTINGS) $(SDC_FILE)
+
+CORNERS := slow fast typical
+PARTITION := $(ROOT)/build/flow/idir_bank
+ifeq ($(LEVEL),idir)
+  BLOCK_VIEWS := $(PARTITION)/idir_bank.lef $(foreach corner,$(CORNERS),$(PARTITION)/idir_bank_$(corner).lib)
+  export BLOCK_LEFS := $(PARTITION)/idir_bank.lef
+  export BLOCK_LIBS_slow := $(PARTITION)/idir_bank_slow.lib
+  export BLOCK_LIBS_fast := $(PARTITION)/idir_bank_fast.lib
+  export BLOCK_LIBS_typical := $(PARTITION)/idir_bank_typical.lib
+endif
+
+# A stage runs again only when the content of one of its inputs changes. Each
+# stage's hash file is rewritten only then, and the stage's outputs depend on it.
+define hash
+	@mkdir -p $(HASH)
+	@{ sha256sum $(1) | sed 's| $(ROOT)/| |'; echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+# openroad stage: script, log name
+define openroad_stage
+	@mkdir -p $(LOGS)
+	STAGE=$(2) $(OPENROAD) -log $(LOGS)/$(2).log $(CURDIR)/scripts/$(1).tcl > /dev/null 2> $(LOGS)/$(2).err || { cat $(LOGS)/$(2).err; exit 1; }
+	@! grep -E '^\[ERROR' $(LOGS)/$(2).log
+endef
+
+.PHONY: all views synth floorplan pdn scan global_place place abstract image check clean FORCE
+all: place
+
+views: $(MACRO_VIEWS)
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_1_floorplan.odb
+pdn: $(BUILD)/2_2_pdn.odb
+scan: $(BUILD)/2_3_scan.odb
+global_place: $(BUILD)/3_2_scan_stitched.odb
+place: $(BUILD)/3_3_place.odb
+abstract: $(BUILD)/$(LEVEL).lef
+image: $(BUILD)/$(LEVEL).png
+
+# macro views
+$(VIEWS)/hash: FORCE
+	$(call hash,$(CURDIR)/scripts/macro_views.tcl $(KIT_VIEWS))
+
+$(MACRO_VIEWS) &: $(VIEWS)/hash
+	tclsh $(CURDIR)/scripts/macro_views.tcl $(VIEWS)
+
+# synthesis
+$(HASH)/synth: $(MACRO_VIEWS) FORCE
+	$(call hash,$(RTL) $(wildcard $(CURDIR)/$(LEVEL)/*.mk $(CURDIR)/$(LEVEL)/canonicalize.tcl) $(SDC_FILE) $(MACRO_VIEWS),$(DONT_USE))
+
+$(BUILD)/1_synth.v: $(HASH)/synth
+	@mkdir -p $(LOGS)
+	$(ORFS) clean_synth > /dev/null
+	$(ORFS) vars > /dev/null
+	$(ORFS) $(ORFS_RESULTS)/1_2_yosys.v > $(LOGS)/1_synth.log 2>&1 || { tail -n 30 $(LOGS)/1_synth.log; exit 1; }
+	cp $(ORFS_WORK)/reports/asap7/$(LEVEL)/base/synth_stat.txt $(BUILD)/1_synth_stat.txt
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+
+# floorplan
+$(HASH)/floorplan: $(BUILD)/1_synth.v $(BLOCK_VIEWS) FORCE
+	$(call hash,$(filter-out FORCE,$^) $(CURDIR)/scripts/floorplan.tcl $(COMMON))
+
+$(BUILD)/2_1_floorplan.odb: $(HASH)/floorplan
+	$(call openroad_stage,floorplan,2_1_floorplan)
+
+# power grid
+# A removed or failed via stops the stage, whatever pdngen's exit.
+$(HASH)/pdn: $(BUILD)/2_1_floorplan.odb FORCE
+	$(call hash,$< $(CURDIR)/scripts/pdn.tcl $(COMMON))
+
+$(BUILD)/2_2_pdn.odb: $(HASH)/pdn
+	$(call openroad_stage,pdn,2_2_pdn)
+	@! grep -iE '^\[WARNING PDN-[0-9]+\].*via' $(LOGS)/2_2_pdn.log || { rm -f $@; exit 1; }
+
+# scan swap
+$(HASH)/scan: $(BUILD)/2_2_pdn.odb FORCE
+	$(call hash,$< $(CURDIR)/scripts/scan.tcl $(COMMON))
+
+$(BUILD)/2_3_scan.odb: $(HASH)/scan
+	$(call openroad_stage,scan,2_3_scan)
+
+# global placement and scan stitching
+$(HASH)/global_place: $(BUILD)/2_3_scan.odb FORCE
+	$(call hash,$< $(CURDIR)/scripts/place.tcl $(COMMON))
+
+$(BUILD)/3_2_scan_stitched.odb: $(HASH)/global_place
+	$(call openroad_stage,place,3_1_global_place)
+
+# repair and detailed placement
+$(HASH)/place: $(BUILD)/3_2_scan_stitched.odb FORCE
+	$(call hash,$< $(CURDIR)/scripts/detail_place.tcl $(CURDIR)/scripts/report.tcl $(COMMON))
+
+$(BUILD)/3_3_place.odb: $(HASH)/place
+	$(call openroad_stage,detail_place,3_3_detail_place)
+
+# abstract and timing views, one session a corner
+$(HASH)/abstract: $(BUILD)/3_3_place.odb FORCE
+	$(call hash,$< $(CURDIR)/scripts/views.tcl $(COMMON))
+
+$(BUILD)/$(LEVEL).lef: $(HASH)/abstract
+	@mkdir -p $(LOGS)
+	for corner in $(CORNERS); do \
+	  TIMING_VIEW=1 LIB_CORNER=$$corner STAGE=4_views $(OPENROAD) -log $(LOGS)/4_views_$$corner.log \
+	    $(CURDIR)/scripts/views.tcl > /dev/null || exit 1; \
+	done
+
+# layout picture
+$(HASH)/image: $(BUILD)/3_3_place.odb FORCE
+	$(call hash,$< $(CURDIR)/scripts/image.tcl)
+
+$(BUILD)/$(LEVEL).png: $(HASH)/image
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(CURDIR)/scripts/image.tcl > $(LOGS)/image.log 2>&1
+
+# floorplan and scan targets on the placed database
+CHECK_SETTINGS ?= $(SETTINGS)
+check:
+	LEVEL=$(LEVEL) DB=$(BUILD)/3_3_place.odb SETTINGS=$(CHECK_SETTINGS) \
+	  openroad -no_init -exit $(ROOT)/scripts/check_floorplan.tcl
+
+clean:
+	rm -rf $(BUILD)
