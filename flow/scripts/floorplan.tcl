@@ -99,9 +99,18 @@ if {$level eq "idir_bank"} {
   set channel [snap [expr {$free / 2 / $pairs}] $site_width]
   set bottom [snap [expr {$core_margin + ($core_height - $stack * $ram_height) / 2}] $row_height]
 
+  # M5 strap phase
+  # A VDD/VSS pair of M5 straps (pdn.tcl: offset 1.50, width 0.12, spacing
+  # 0.072, pitch 2.16) that lands on the end of a macro's M4 rail gets no via,
+  # and the grid stage stops on it. Each column therefore starts at the phase
+  # of the strap pitch where both rail ends fall between strap pairs.
+  set strap_pitch 2.16
+  set strap_phase 0.810
+
   set x [expr {$core_margin + $west_zone}]
   foreach column $columns {
     lassign $column prefix first orientation
+    set x [expr {$core_margin + $strap_phase + round(($x - $core_margin - $strap_phase) / $strap_pitch) * $strap_pitch}]
     for {set tier 0} {$tier < $stack} {incr tier} {
       set y [expr {$bottom + $tier * $ram_height}]
       place_macro -macro_name $prefix[expr {$first + $tier}].u_ram -location [list $x $y] -orientation $orientation
