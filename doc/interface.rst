@@ -633,7 +633,8 @@ deadlock or lose track of a holder.
   ``bank_dir_ready`` rises. A bank may withdraw any request not yet accepted while ``bank_dir_ready`` is
   low.
 * A bank does not return a fetch's data for a line while it has an own request for that line that has not
-  been granted, so a core never receives old data after a store ordered ahead of it.
+  been granted, so a core never receives old data after a store ordered ahead of it. A bank presents a
+  fetch's fill request no later than it reads the line's data for that fetch.
 * A bank presents a core's requests for one line in the order in which the core made them.
 * Config packets are sent on bank 0 only. ``CREDITS[c]`` must not exceed the probes that core ``c`` can
   hold.
@@ -642,7 +643,7 @@ Throughput and latency
 ----------------------
 
 Each bank takes one request every other cycle, same set included, because lookups issue only on one phase
-of a free-running toggle. A bank's request queue holds 16 requests. An own request accepted while its bank
+of a free-running toggle. A bank's request queue holds 24 requests. An own request accepted while its bank
 is idle and the probed core's queue is empty gives its probe on the core port 5 or 6 cycles after
 acceptance, depending on the phase. The limit is 7 cycles.
 
@@ -820,7 +821,7 @@ The partition is reached only from the top. Its ports face the spine and all are
      - Bit ``m`` for tag macro ``m`` (``m`` below 4) or presence macro ``m-4``. Valid while ``bist_done``
        is high.
 
-The parameter ``REQUEST_QUEUE_DEPTH`` (8 to 24, default 16) sets the request queue depth.
+The parameter ``REQUEST_QUEUE_DEPTH`` (8 to 24, default 24) sets the request queue depth.
 
 A partition sends one probe message for every own request, and one for every back-invalidation or set
 probe that has holders. The top answers an own message with ``release_valid`` and its slot in the same

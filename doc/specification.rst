@@ -34,8 +34,9 @@ Levels and names
      - 16,000 own
 
 The partition is hardened once and placed four times. Its request queue depth (``REQUEST_QUEUE_DEPTH``, 8
-to 24, default 16) is the sizing parameter, and it is set from the first placed cell count to come nearest
-22,000 placed cells. Constants are in the package ``idir_pkg``. The SRAMs, the clock gate and the
+to 24) is the sizing parameter, set from the first placed cell count to come nearest 22,000 placed
+cells. It is 24, the largest setting, because the partition placed at 14,412 cells even so (run record
+on the request queue depth). Constants are in the package ``idir_pkg``. The SRAMs, the clock gate and the
 synchronizer are used only through the wrappers ``idir_sram_256x64``, ``idir_regfile_32x46``,
 ``idir_clock_gate`` and ``idir_sync``.
 
