@@ -1,0 +1,91 @@
+Runs
+====
+
+Every figure below is at SS (0.63 V, 100 C) in mode ``func`` with 33 ps setup uncertainty and 5% derates
+(10% on the typical-only macro views), ideal clocks and placement parasitics, so each is an estimate
+until the clock tree and extraction exist. Hold is before any hold repair. The stage reached is that of
+the flow in ``flow/``; no run has been routed yet, so overflow and DRC are not measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area
+     - record
+   * - partition, plan's macro pairs, depth 16
+     - ``idir_bank``
+     - placement
+     - +4.7 ps
+     -
+     -
+     - not run
+     - not run
+     - 13,747 cells
+     - `partition_floorplan.rst`_
+   * - partition, tag and presence channels, depth 16
+     - ``idir_bank``
+     - placement
+     - +2.2 ps
+     - 0
+     - -7.0 ps
+     - not run
+     - not run
+     - core 14,938.6 um2, 13,503 cells
+     - `partition_floorplan.rst`_, `scan_enable_repair.rst`_
+   * - top, depth 16 partition views
+     - ``idir``
+     - placement
+     - -0.2 ps
+     - -0.2 ps
+     -
+     - not run
+     - not run
+     - die 394.308 x 206.820 um, 12,805 cells
+     -
+   * - partition, depth 24, first try
+     - ``idir_bank``
+     - grid (stopped on PDN-0110)
+     -
+     -
+     -
+     -
+     -
+     - core 15,295.5 um2
+     - `pdn_strap_phase.rst`_
+   * - partition, depth 24
+     - ``idir_bank``
+     - placement
+     - +1.7 ps
+     - 0
+     - -8.3 ps
+     - not run
+     - not run
+     - core 15,295.5 um2, 14,412 cells, 53.7%
+     - `queue_depth.rst`_
+   * - top, depth 24 partition views
+     - ``idir``
+     - placement
+     - +1.8 ps
+     - 0
+     - +8.0 ps
+     - not run
+     - not run
+     - die 394.308 x 206.820 um, 12,811 cells
+     -
+
+.. _partition_floorplan.rst: partition_floorplan.rst
+.. _scan_enable_repair.rst: scan_enable_repair.rst
+.. _pdn_strap_phase.rst: pdn_strap_phase.rst
+.. _queue_depth.rst: queue_depth.rst
+
+Layout pictures: ``idir_bank_placed.png`` and ``idir_placed.png`` (placement, depth 24).
+Function, coverage and mutant runs are in `function.rst`_.
+
+.. _function.rst: function.rst
