@@ -3,7 +3,7 @@ FLOW_CORES ?= 8
 SIGNOFF := signoff run -j $(SIGNOFF_CORES)
 FLOW := $(MAKE) --no-print-directory -C flow NUM_CORES=$(FLOW_CORES)
 
-.PHONY: test model bench place place-bank place-top signoff clean
+.PHONY: test model bench place place-bank place-top layout signoff checks clean
 .PHONY: test-function-bank test-function-top test-flow-bank test-early-bank test-synth-top test-early-top test-floorplan
 
 # the test command: function at both levels, the partition through placement,
@@ -47,11 +47,27 @@ bench:
 place-bank:
 	$(FLOW) place LEVEL=idir_bank
 
+# the top placed on views of the placed partition
 place-top: place-bank
-	$(FLOW) abstract image LEVEL=idir_bank
-	$(FLOW) place image LEVEL=idir
+	$(FLOW) placed_views image LEVEL=idir_bank
+	$(FLOW) place image LEVEL=idir PARTITION_VIEWS=placed
 
 place: place-top
+
+# both levels to GDS: the partition first, then the top on its routed views
+layout:
+	$(FLOW) finish abstract image LEVEL=idir_bank
+	$(FLOW) finish image LEVEL=idir
+
+# every check of the sign-off command at both levels, then the project's own
+# checks on the final netlists and layouts; outside CI, it takes hours
+signoff: layout
+	$(SIGNOFF) signoff/idir_bank.toml --out build/signoff/idir_bank; \
+	$(SIGNOFF) signoff/idir.toml --out build/signoff/idir; \
+	$(MAKE) --no-print-directory checks
+
+checks:
+	scripts/run_checks.sh
 
 clean:
 	rm -rf build/flow build/signoff build/test build/views

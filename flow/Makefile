@@ -27,13 +27,17 @@ MACRO_VIEWS := $(VIEWS)/fakeram_256x64.lib $(VIEWS)/fakeregfile_32x46.lib
 COMMON := $(CURDIR)/scripts/libraries.tcl $(CURDIR)/scripts/setup.tcl $(SETTINGS) $(SDC_FILE)
 
 CORNERS := slow fast typical
+# The top reads the partition's views of the routed layout, or with
+# PARTITION_VIEWS=placed those of the placed partition.
 PARTITION := $(ROOT)/build/flow/idir_bank
+PARTITION_VIEWS ?= final
+VIEW_DIR := $(if $(filter placed,$(PARTITION_VIEWS)),$(PARTITION)/placed,$(PARTITION))
 ifeq ($(LEVEL),idir)
-  BLOCK_VIEWS := $(PARTITION)/idir_bank.lef $(foreach corner,$(CORNERS),$(PARTITION)/idir_bank_$(corner).lib)
-  export BLOCK_LEFS := $(PARTITION)/idir_bank.lef
-  export BLOCK_LIBS_slow := $(PARTITION)/idir_bank_slow.lib
-  export BLOCK_LIBS_fast := $(PARTITION)/idir_bank_fast.lib
-  export BLOCK_LIBS_typical := $(PARTITION)/idir_bank_typical.lib
+  BLOCK_VIEWS := $(VIEW_DIR)/idir_bank.lef $(foreach corner,$(CORNERS),$(VIEW_DIR)/idir_bank_$(corner).lib)
+  export BLOCK_LEFS := $(VIEW_DIR)/idir_bank.lef
+  export BLOCK_LIBS_slow := $(VIEW_DIR)/idir_bank_slow.lib
+  export BLOCK_LIBS_fast := $(VIEW_DIR)/idir_bank_fast.lib
+  export BLOCK_LIBS_typical := $(VIEW_DIR)/idir_bank_typical.lib
 endif
 
 # A stage runs again only when the content of one of its inputs changes. Each
@@ -51,7 +55,7 @@ define openroad_stage
 	@! grep -E '^\[ERROR' $(LOGS)/$(2).log
 endef
 
-.PHONY: all views synth floorplan pdn scan global_place place abstract image check clean FORCE
+.PHONY: all views synth floorplan pdn scan global_place place placed_views image check clean FORCE
 all: place
 
 views: $(MACRO_VIEWS)
@@ -61,7 +65,7 @@ pdn: $(BUILD)/2_2_pdn.odb
 scan: $(BUILD)/2_3_scan.odb
 global_place: $(BUILD)/3_2_scan_stitched.odb
 place: $(BUILD)/3_3_place.odb
-abstract: $(BUILD)/$(LEVEL).lef
+placed_views: $(BUILD)/placed/$(LEVEL).lef
 image: $(BUILD)/$(LEVEL).png
 
 # macro views
@@ -120,11 +124,11 @@ $(HASH)/place: $(BUILD)/3_2_scan_stitched.odb FORCE
 $(BUILD)/3_3_place.odb: $(HASH)/place
 	$(call openroad_stage,detail_place,3_3_detail_place)
 
-# abstract and timing views, one session a corner
-$(HASH)/abstract: $(BUILD)/3_3_place.odb FORCE
+# abstract and timing views of the placed layout, one session a corner
+$(HASH)/placed_views: $(BUILD)/3_3_place.odb FORCE
 	$(call hash,$< $(CURDIR)/scripts/views.tcl $(COMMON))
 
-$(BUILD)/$(LEVEL).lef: $(HASH)/abstract
+$(BUILD)/placed/$(LEVEL).lef: $(HASH)/placed_views
 	@mkdir -p $(LOGS)
 	for corner in $(CORNERS); do \
 	  TIMING_VIEW=1 LIB_CORNER=$$corner STAGE=4_views $(OPENROAD) -log $(LOGS)/4_views_$$corner.log \
@@ -146,3 +150,5 @@ check:
 
 clean:
 	rm -rf $(BUILD)
+
+include backend.mk

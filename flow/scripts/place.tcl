@@ -15,11 +15,40 @@ write_db $build/3_1_global.odb
 # upper half, so that both of its ends lie near the port edge. The edits go
 # through odb, which this session's timer does not follow, so repair and
 # detailed placement run in a new session.
+# Within a half band the flops are grouped by the clock gate that drives them,
+# groups in order of their mean x, so that few hops cross between gated
+# branches, whose skew would otherwise need hold buffers on the SI pins.
+proc gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  expr {$driver eq "NULL" ? "root" : [[$driver getInst] getName]}
+}
+
+proc serpentine {entries direction} {
+  set groups [dict create]
+  foreach entry $entries {
+    dict lappend groups [lindex $entry 3] $entry
+  }
+  set keyed {}
+  dict for {gate members} $groups {
+    set sum 0
+    foreach member $members {
+      incr sum [lindex $member 1]
+    }
+    lappend keyed [list [expr {$sum / [llength $members]}] [lsort $direction -integer -index 1 $members]]
+  }
+  set order {}
+  foreach group [lsort $direction -integer -index 0 $keyed] {
+    lappend order {*}[lindex $group 1]
+  }
+  return $order
+}
+
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     lassign [$inst getLocation] x y
-    lappend flops [list $inst $x $y]
+    lappend flops [list $inst $x $y [gate_of $inst]]
   }
 }
 set flops [lsort -integer -index 2 $flops]
@@ -35,8 +64,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set band [lrange $flops $first $last]
   set half [expr {[llength $band] / 2}]
   set order [concat \
-    [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]] \
-    [lsort -integer -decreasing -index 1 [lrange $band $half end]]]
+    [serpentine [lrange $band 0 [expr {$half - 1}]] -increasing] \
+    [serpentine [lrange $band $half end] -decreasing]]
 
   set index [expr {$scan_first_port + $chain}]
   set previous [[$block findBTerm "scan_in\[$index\]"] getNet]

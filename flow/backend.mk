@@ -1,0 +1,52 @@
+.PHONY: cts route eco finish abstract
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_eco.odb
+finish: $(BUILD)/final.gds
+abstract: $(BUILD)/$(LEVEL).lef
+
+# the partition's layout goes into the top's GDS
+ifeq ($(LEVEL),idir)
+  export BLOCK_GDS := $(PARTITION)/final.gds
+endif
+
+# clock tree and timing repair
+$(HASH)/cts: $(BUILD)/3_3_place.odb FORCE
+	$(call hash,$< $(CURDIR)/scripts/cts.tcl $(COMMON))
+
+$(BUILD)/4_cts.odb: $(HASH)/cts
+	$(call openroad_stage,cts,4_cts)
+
+# global and detailed routing
+$(HASH)/route: $(BUILD)/4_cts.odb FORCE
+	$(call hash,$< $(CURDIR)/scripts/route.tcl $(COMMON))
+
+$(BUILD)/5_route.odb $(BUILD)/5_route.spef &: $(HASH)/route
+	$(call openroad_stage,route,5_route)
+
+# last timing repair on the routed database
+$(HASH)/eco: $(BUILD)/5_route.odb $(BUILD)/5_route.spef FORCE
+	$(call hash,$(filter-out FORCE,$^) $(CURDIR)/scripts/eco.tcl $(COMMON))
+
+$(BUILD)/5_eco.odb: $(HASH)/eco
+	$(call openroad_stage,eco,5_eco)
+
+# fill, netlist, GDS and extraction
+$(HASH)/finish: $(BUILD)/5_eco.odb $(BLOCK_GDS) FORCE
+	$(call hash,$(filter-out FORCE,$^) $(CURDIR)/scripts/finish.tcl $(COMMON))
+
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds $(BUILD)/final.spef &: $(HASH)/finish
+	$(call openroad_stage,finish,6_finish)
+
+# abstract and timing views of the routed layout, one session a corner
+$(HASH)/views: $(BUILD)/final.odb $(BUILD)/final.spef FORCE
+	$(call hash,$(filter-out FORCE,$^) $(CURDIR)/scripts/abstract.tcl $(COMMON))
+
+$(BUILD)/$(LEVEL).lef $(foreach corner,$(CORNERS),$(BUILD)/$(LEVEL)_$(corner).lib) &: $(HASH)/views
+	@mkdir -p $(LOGS)
+	@for corner in $(CORNERS); do \
+	  echo "abstract: $$corner"; \
+	  TIMING_VIEW=1 LIB_CORNER=$$corner STAGE=7_abstract $(OPENROAD) -log $(LOGS)/7_abstract_$$corner.log \
+	    $(CURDIR)/scripts/abstract.tcl > /dev/null 2> $(LOGS)/7_abstract_$$corner.err || { cat $(LOGS)/7_abstract_$$corner.err; exit 1; }; \
+	  ! grep -E '^\[ERROR' $(LOGS)/7_abstract_$$corner.log || exit 1; \
+	done
