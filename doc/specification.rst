@@ -281,9 +281,9 @@ The probe-pending bit of every presence word written is rewritten from the way m
 in the table, plus its own allocation. The bit is advisory and nothing reads it for a decision.
 
 Slots are held from edge 2 of an own lookup until the release. At most 32 are held by rounds in the
-ownership table and at most 5 more by messages between edge 2 and the arbiter (two pipeline stages and a
-three-entry skid buffer), so at most 37 of the 40 are in use and the issue condition on a free slot does not
-bind in operation.
+ownership table and at most 3 more by messages between edge 2 and the arbiter, because a lookup issues only
+while the three-entry skid buffer has room for every lookup in flight. At most 35 of the 40 are therefore
+in use, and the issue condition on a free slot does not bind in operation.
 
 Requests and replay
 ~~~~~~~~~~~~~~~~~~~
@@ -667,9 +667,9 @@ Margins
      - 32 cycles
      - about 12 cycles
    * - pending slots in use
-     - at most 37
+     - at most 35
      - 40
-     - 3
+     - 5
    * - probe queue depth
      - 32 probes at most
      - 32

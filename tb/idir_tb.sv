@@ -117,6 +117,8 @@ module idir_tb;
   logic [37:0] watch_line;
   longint watch_accept;
   longint watch_probe;
+  bit order_recording;
+  int order_banks [$];
 
   bit next_req_valid [BANKS];
   request_t next_request [BANKS];
@@ -184,6 +186,7 @@ module idir_tb;
     watch_line = '1;
     watch_accept = -1;
     watch_probe = -1;
+    order_recording = 0;
     foreach (grant_shown[b]) begin
       grant_shown[b] = 0;
       grant_waiting[b] = 0;
@@ -354,6 +357,8 @@ module idir_tb;
         board.cores[c].receive(probe, edge_number, round);
         if (probe[37:0] == watch_line && watch_probe < 0 && watch_accept >= 0)
           watch_probe = edge_number - 1;
+        if (c == 0 && order_recording)
+          order_banks.push_back(int'(probe[1:0]));
       end
 
     // acks and credits at this edge
@@ -809,6 +814,44 @@ module idir_tb;
       end
     watch_line = '1;
     $display("FIGURE lookup_cycles %0d", worst);
+    latency_after_recovery();
+  endtask
+
+  // own request behind a recovery of an odd way
+  // the replay must take the cleared way from the tag write register, else it recovers again two cycles later
+  task automatic latency_after_recovery();
+    for (int b = 0; b < BANKS; b++)
+      for (int trial = 0; trial < 2; trial++) begin
+        logic [35:0] even;
+        logic [35:0] odd;
+        int set;
+        longint at;
+        set = 8'h80 + 4 * b + trial;
+        even = address(16'h3100, set);
+        odd = address(16'h3101, set);
+        push(b, OP_FILL, 2, 0, even);
+        push(b, OP_FILL, 5, 1, odd);
+        drain(500);
+        inject(b, 0, 32 + 5 + trial * 20);
+        push(b, OP_FILL, 2, 1, even);
+        drain(500);
+        edges(12);
+        watch_line = line_of(b, even);
+        watch_accept = -1;
+        watch_probe = -1;
+        at = edge_count + 4;
+        at += (at + trial) % 2;
+        push_at(b, OP_OWN, 0, 0, even, at);
+        drain(500);
+        if (watch_accept < 0 || watch_probe < 0)
+          board.error($sformatf("no probe seen for own request after a recovery on bank %0d", b));
+        else if (watch_probe - watch_accept > 8)
+          board.error($sformatf("own request after a recovery on bank %0d took %0d cycles, expected at most 8", b,
+                                watch_probe - watch_accept));
+        else
+          $display("bank %0d: own request after a recovery, %0d cycles", b, watch_probe - watch_accept);
+      end
+    watch_line = '1;
   endtask
 
   task automatic test_random();
@@ -834,6 +877,11 @@ module idir_tb;
 
   task automatic push_at(int bank, logic [1:0] op, int core, int structure, logic [35:0] addr, longint at);
     l2[bank].push(op, 3'(core), 2'(structure), addr, 0, at);
+  endtask
+
+  // fills make no probe, so a drain can end with up to a queue of them still to be looked up
+  task automatic settle_queues();
+    edges(64);
   endtask
 
   task automatic ack_delay(int low, int high);
@@ -1058,6 +1106,34 @@ module idir_tb;
     drain(2000);
     same_set_forwarding(1, 8'h70);
     same_set_forwarding(2, 8'h74);
+    same_set_fallback(0, 8'hB0);
+    same_set_fallback(3, 8'hC0);
+  endtask
+
+  // victim fallback to the lowest eligible way
+  // only way w is enabled and its use bit is set
+  task automatic same_set_fallback(int bank, int base);
+    for (int w = 0; w < WAYS; w++) begin
+      for (int i = 0; i < WAYS; i++)
+        push(bank, OP_FILL, i, i % 3, address(16'h6800 + 16 * w + i, base + w));
+      if (w % 2 == 0)
+        push(bank, OP_FILL, (w + 3) % CORES, 2, address(16'h6800 + 16 * w + w, base + w));
+    end
+    drain(2000);
+    settle_queues();
+    for (int w = 0; w < WAYS; w++) begin
+      logic [35:0] victim;
+      int backs;
+      configure(REG_WAY_ENABLE, 28'(1 << w));
+      if (!next_victim(bank, base + w, victim) || way_of(bank, victim) != w)
+        board.error($sformatf("model does not fall back to way %0d", w));
+      backs = rounds_of(KIND_BACK_INVALIDATE, bank);
+      push(bank, OP_FILL, 6, 0, address(16'h6900 + w, base + w));
+      drain(1000);
+      if (rounds_of(KIND_BACK_INVALIDATE, bank) != backs + 1)
+        board.error($sformatf("fill miss with only way %0d eligible made no back-invalidation", w));
+    end
+    configure(REG_WAY_ENABLE, 28'hFF);
   endtask
 
   // back-invalidation: evictions of lines with holders, an own request for the evicted line at once,
@@ -1251,12 +1327,134 @@ module idir_tb;
       drain(1000);
     end
 
+    // second bit below 16 and first above, in both kinds of way
+    config_error(0, 8'hC8, 1, 5, 15, OP_OWN, 0);
+    config_error(1, 8'hC9, 1, 20, 3, OP_OWN, 0);
+    config_error(2, 8'hCA, 1, 14, 8, OP_OWN, 1);
+    config_error(3, 8'hCB, 1, 1, 12, OP_OWN, 0);
+
     // checking off: a flip is used as read, so only a holder bit set by mistake is tried
     configure(REG_ECC_ENABLE, 28'd0);
     config_error(3, 8'hE8, 1, 21, -1, OP_OWN, 0);
     config_error(0, 8'hE9, 0, 29, -1, OP_OWN, 0);
+    config_error(0, 8'hEA, 1, 26, 28, OP_OWN, 0);
+    config_error(0, 8'hEB, 1, 2, 14, OP_OWN, 0);
+    config_error(1, 8'hEC, 1, 25, 30, OP_FILL, 0);
     configure(REG_ECC_ENABLE, 28'd1);
     drain(1000);
+
+    config_presence_positions(0, 8'hF0);
+    config_double_hit(0);
+    config_bad_pairs(0);
+  endtask
+
+  // a single flip at every code position of a presence way is corrected
+  task automatic config_presence_positions(int bank, int set);
+    logic [35:0] line;
+    int way;
+    line = address(16'hB400, set);
+    push(bank, OP_FILL, 1, 0, address(16'hB401, set));
+    drain(500);
+    for (int position = 0; position < 31; position++) begin
+      push(bank, OP_FILL, 2, 1, line);
+      push(bank, OP_FILL, 5, 2, line);
+      drain(500);
+      way = way_of(bank, line);
+      inject(bank, 1, 32 * (way % 2) + position);
+      push(bank, OP_FILL, position % CORES, position % 3, line);
+      drain(500);
+      edges(12);
+      push(bank, OP_OWN, 0, 0, line);
+      drain(1000);
+    end
+  endtask
+
+  // double hit on every pair of ways
+  // two flips in one parity half give way low the tag of way high and leave its parity good
+  task automatic config_double_hit(int bank);
+    int index;
+    index = 0;
+    for (int high = 1; high < WAYS; high++)
+      for (int low = 0; low < high; low++) begin
+        int set;
+        logic [27:0] tag;
+        set = 8'h20 + index;
+        tag = 28'hB800 + 28'(16 * index);
+        for (int w = 0; w <= high; w++)
+          push(bank, OP_FILL, w, w % 3, {w == low ? tag ^ 28'd3 : w == high ? tag : tag + 28'(8 + w), 8'(set)});
+        index++;
+      end
+    drain(2000);
+    settle_queues();
+    index = 0;
+    for (int high = 1; high < WAYS; high++)
+      for (int low = 0; low < high; low++) begin
+        int set;
+        logic [27:0] tag;
+        set = 8'h20 + index;
+        tag = 28'hB800 + 28'(16 * index);
+        if (way_of(bank, {tag ^ 28'd3, 8'(set)}) != low || way_of(bank, {tag, 8'(set)}) != high)
+          board.error($sformatf("double hit lines of set %h are not in ways %0d and %0d", set, low, high));
+
+        // the core of way high gives the line up first, because the own round will probe way low only
+        push(bank, OP_EVICT, high, high % 3, {tag, 8'(set)});
+        drain(500);
+        inject(bank, 0, 32 * (low % 2), 32 * (low % 2) + 1);
+        push(bank, OP_FILL, (low + 1) % CORES, 1, {tag ^ 28'd3, 8'(set)});
+        drain(500);
+        edges(12);
+        push(bank, OP_OWN, 0, 0, {tag, 8'(set)});
+        drain(1000);
+        index++;
+      end
+  endtask
+
+  // two bad ways in one set, every pair
+  // parity bits are flipped with checking off, so no lookup recovers a way before both are bad
+  task automatic config_bad_pairs(int bank);
+    int index;
+    int first;
+    logic [35:0] lines [WAYS];
+    index = 0;
+    for (int high = 1; high < WAYS; high++)
+      for (int low = 0; low < high; low++) begin
+        for (int w = 0; w < WAYS; w++)
+          push(bank, OP_FILL, (w + index) % CORES, w % 3, address(16'hBC00 + 16 * index + w, 8'h50 + index));
+        index++;
+      end
+    drain(3000);
+    settle_queues();
+    configure(REG_ECC_ENABLE, 28'd0);
+    index = 0;
+    for (int high = 1; high < WAYS; high++)
+      for (int low = 0; low < high; low++) begin
+        inject(bank, 0, 32 * (low % 2) + TAG_PARITY_LOW);
+        push(bank, OP_FILL, (low + index) % CORES, low % 3, address(16'hBC00 + 16 * index + low, 8'h50 + index));
+        drain(500);
+        inject(bank, 0, 32 * (high % 2) + TAG_PARITY_HIGH);
+        push(bank, OP_FILL, (high + index) % CORES, high % 3, address(16'hBC00 + 16 * index + high, 8'h50 + index));
+        drain(500);
+        index++;
+      end
+    edges(12);
+    configure(REG_ECC_ENABLE, 28'd1);
+    first = board.records.size();
+    index = 0;
+    for (int high = 1; high < WAYS; high++)
+      for (int low = 0; low < high; low++) begin
+        for (int w = 0; w < WAYS; w++)
+          push(bank, OP_OWN, 0, 0, address(16'hBC00 + 16 * index + w, 8'h50 + index), 2);
+        drain(1000);
+        index++;
+      end
+
+    // the lower way's set probe goes out first
+    for (int i = first; i < board.records.size(); i++)
+      for (int j = i + 1; j < board.records.size(); j++)
+        if (board.records[i].round.kind == KIND_RECOVER_SET && board.records[j].round.kind == KIND_RECOVER_SET
+            && board.records[i].round.line == board.records[j].round.line
+            && board.records[i].first_probe > board.records[j].first_probe)
+          board.error($sformatf("set probes of line %h went out in the wrong order", board.records[i].round.line));
   endtask
 
   // BIST through the TAP
@@ -1532,6 +1730,82 @@ module idir_tb;
       drain(1000);
     end
     ack_delay(1, 16);
+    ordering_round_robin();
+    ordering_pending_slots(0, 22);
+    ordering_pending_slots(1, 31);
+    ordering_pending_slots(2, 12);
+    ordering_pending_slots(2, -1);
+  endtask
+
+  // pending slots 0 to 31 in use at once
+  // a held grant keeps every ownership entry, so the own misses of one bank keep their slots
+  task automatic ordering_pending_slots(int bank, int slot);
+    logic [35:0] lines [ENTRIES];
+    foreach (lines[i])
+      lines[i] = address(16'hDA00 + i, i);
+    l2[bank].grant_hold = 1;
+    push(bank, OP_OWN, 0, 0, address(16'hD9FF, 8'h3F));
+    wait_grant_held(bank);
+    foreach (lines[i])
+      push(bank, OP_OWN, 0, 0, lines[i]);
+    edges(120);
+
+    push(bank, OP_FILL, 4, 0, address(16'hDB00, 8'h40));
+    for (int i = 0; i < 30; i++)
+      push(bank, OP_EVICT, i % CORES, 0, address(16'hDC00 + i, 8'h41));
+    edges(120);
+    if (l2[bank].queue.size() != 0 || l2[bank].presenting)
+      board.error($sformatf("bank %0d stopped behind a fill to a line with no own round, %0d requests left", bank,
+                            l2[bank].queue.size()));
+
+    // with no slot named, three more own messages wait for an entry and fill the probe buffer
+    if (slot >= 0) begin
+      push(bank, OP_FILL, 5, 1, lines[slot]);
+      for (int i = 0; i < 30; i++)
+        push(bank, OP_EVICT, i % CORES, 0, address(16'hDC00 + i, 8'h41));
+      edges(120);
+      if (l2[bank].queue.size() == 0)
+        board.error($sformatf("bank %0d took every request behind a fill to the line of pending slot %0d", bank,
+                              slot));
+    end else begin
+      for (int i = 0; i < 4; i++)
+        push(bank, OP_OWN, 0, 0, address(16'hDD00 + i, 8'h42 + i));
+      edges(60);
+    end
+    l2[bank].grant_hold = 0;
+    drain(3000);
+  endtask
+
+  // round-robin order of four messages in one cycle
+  // only core 0 holds the first lines, and its probes keep the allocation order
+  task automatic ordering_round_robin();
+    for (int last = 0; last < BANKS; last++) begin
+      longint at;
+      for (int b = 0; b < BANKS; b++) begin
+        push(b, OP_FILL, 0, 0, address(16'hD600 + 4 * last + b, 8'hD6));
+        push(b, OP_FILL, 1 + b, 0, address(16'hD680 + 4 * last + b, 8'hD6));
+      end
+      push(last, OP_FILL, 1, 0, address(16'hD700 + last, 8'hD7));
+      drain(1000);
+      push(last, OP_OWN, 0, 0, address(16'hD700 + last, 8'hD7));
+      drain(1000);
+      order_banks.delete();
+      order_recording = 1;
+      at = edge_count + 4;
+      for (int b = 0; b < BANKS; b++) begin
+        push_at(b, OP_OWN, 0, 0, address(16'hD600 + 4 * last + b, 8'hD6), at);
+        push(b, OP_OWN, 0, 0, address(16'hD680 + 4 * last + b, 8'hD6));
+      end
+      drain(1000);
+      order_recording = 0;
+      if (order_banks.size() != BANKS)
+        board.error($sformatf("core 0 got %0d probes for %0d own requests", order_banks.size(), BANKS));
+      else
+        for (int i = 0; i < BANKS; i++)
+          if (order_banks[i] != (last + 1 + i) % BANKS)
+            board.error($sformatf("probe %0d to core 0 from bank %0d after bank %0d won, expected bank %0d", i,
+                                  order_banks[i], last, (last + 1 + i) % BANKS));
+    end
   endtask
 
   initial begin : main
