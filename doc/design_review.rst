@@ -26,7 +26,7 @@ Murphi models.
        cycles.
      - ``+test=same_set`` (same set and same way pair at gaps of 2, 3 and 4 cycles), ``+test=latency``
        with requests on both phases, ``make model``
-     - not yet run
+     - pass: all runs; lookup 6 cycles; pipeline model passes (881,929 states)
    * - R2
      - serious
      - Way 5 of a full set, the not-recently-used way, has an own round in flight. A fill miss evicts it,
@@ -37,7 +37,7 @@ Murphi models.
        waits.
      - ``+test=ordering`` (fill miss into a set whose not-recently-used way is pending, and into a set with
        every way pending), ``make model``
-     - not yet run
+     - pass: bench runs; both models pass
    * - R3
      - serious
      - A release needs a read and a write of a presence macro that lookups already use. A release of (17,
@@ -45,7 +45,7 @@ Murphi models.
        slot drops the full-load interval to 3.0 cycles.
      - A release clears its pending slot in one cycle and touches no macro.
      - ``+test=ordering`` (a release in each cycle of a lookup to the same word), ``+test=workload``
-     - not yet run
+     - pass: bench runs; interval 2.000 cycles
    * - R4
      - serious
      - Full load keeps the arbiter, queue writes, core ports, acks and grants at 100%. A one-entry probe
@@ -55,7 +55,7 @@ Murphi models.
        alternates own requests and fills in each bank. Cores ack within 16 cycles, so an entry lives at
        most 32 cycles.
      - ``+test=workload`` (``FIGURE request_interval_cycles`` against 2.0), ``signoff`` check goals
-     - not yet run
+     - pass: interval 2.000 cycles
    * - R5
      - minor
      - All 32 ownership entries belong to bank 1 with their acks in, and bank 1 stops taking grants while
@@ -63,7 +63,7 @@ Murphi models.
      - Two interface rules. ``bank_grant_ready`` never waits on ``bank_req_ready``, and a core acks
        without waiting for any L2 response.
      - ``make model`` (deadlock), ``+test=ordering`` (grant back-pressure with the table full)
-     - not yet run
+     - pass: ``+test=ordering`` fills the table; message model drain run passes
    * - R6
      - serious
      - BIST started from the TAP in mid-traffic overwrites queued probes, whose acks never come, and leaves
@@ -73,7 +73,7 @@ Murphi models.
        followed by the sweep and holds ``core_dir_ready`` low. The start edge detector resets to 'already
        seen'.
      - ``+test=bist`` (started under traffic, with ``trst_n`` alone and ``rst_n`` alone during the March)
-     - not yet run
+     - pass
    * - R7
      - serious
      - After ``rst_n`` alone, acks and credits sent during the reset are lost, a stale ack after the sweep
@@ -84,14 +84,14 @@ Murphi models.
        restart on its rise.
      - ``+test=reset_clk`` (``rst_n`` alone in mid-traffic, with a request, ack and credit in the first
        cycle after it)
-     - not yet run
+     - pass
    * - R8
      - serious
      - ``rst_n`` alone, held low for 16 cycles, drops about eight of the neighbor's fill beats, because the
        fill stage resets and the bus has no flow control.
      - The fill stage has no reset and its data registers are gated by ``fill_in_valid`` alone.
      - ``+test=reset_clk`` checks every beat, four-state Icarus run checks ``fill_out_valid`` after reset
-     - not yet run
+     - pass: every beat checked; four-state RTL run passes
    * - R9
      - serious
      - Rewriting both ways re-encodes the untouched way, so a double error in it becomes a clean word
@@ -102,7 +102,7 @@ Murphi models.
        configuration map.
      - ``+test=config`` (single and double presence errors and tag parity errors, each followed by an own
        request to the line)
-     - not yet run
+     - pass, including single flips at all 31 code positions
    * - R10
      - serious
      - 22,000 cells at about 0.12 um2 and eight macros give a core near 158 by 99 um at 53%, and a column
@@ -110,7 +110,7 @@ Murphi models.
      - Orientation from the first synthesis. The expected partition is wide, with four columns of two
        macros in facing pairs, and the die is about 396 by 208 um.
      - ``signoff`` check size (first synthesis), ``scripts/check_floorplan``
-     - not yet run
+     - first synthesis 13,682 cells, so wide; floorplan check passes (1.601:1, 53.7%)
    * - R11
      - serious
      - The kit's macro views carry placeholder power of 2.55 mW for a ``fakeram_256x64`` and 4.97 mW for a
@@ -119,7 +119,7 @@ Murphi models.
      - Run-time copies of both macro views outside the repository, with the kit's timing and no power, named
        under ``[[macro]]``.
      - ``signoff`` check power (macro power of 12 mW a partition and 4 mW of probe queues at the top)
-     - not yet run
+     - views built without power; power check not yet run
    * - R12
      - serious
      - With each bump fed at one point on a 50 um array shared by both rails, the top's share allows about
@@ -127,7 +127,7 @@ Murphi models.
      - Each bump is fed at the M9 strap points under its pad, and the shares are 2.0% for the top and 0.4%
        for a partition.
      - ``signoff`` check ir at both levels, summed IR script at 1.25 times full load
-     - not yet run
+     - not yet run (needs the routed design)
    * - R13
      - minor
      - Every macro input needs 50 ps of hold at every corner, about five buffers an input and some 3,000
@@ -136,14 +136,14 @@ Murphi models.
        after that choice.
      - Placed cell count after the clock tree (``signoff`` check placement), ``signoff`` check slack for
        hold at the fast corner, flat timing script
-     - not yet run
+     - open: the first tree added 2,651 hold buffers, 1,877 on scan inputs; chains now grouped by clock gate
    * - R14
      - minor
      - Gating whole units clocks the lookup pipeline four of eight cycles at quarter load, which may break
        the 40% budget.
      - Registers are gated by the valid bit of their pipeline stage or queue entry.
      - Power ratio script on ``+test=quarter`` and ``+test=workload``, idle check on ``+test=idle``
-     - not yet run
+     - not yet run (needs the routed design)
    * - S1
      - serious
      - An own request misses and leaves no record. A fill of the same line from another core is looked up
@@ -152,15 +152,15 @@ Murphi models.
      - An own miss allocates a pending slot with its set and tag. A fill waits while any slot names its
        line, hit or miss. Every own request gets an ownership entry, one grant and one release.
      - ``+test=ordering``, ``make model``
-     - not yet run
+     - pass; with the fix off the message model finds the case
    * - S2
      - serious
      - A probe whose struct bits name only the instruction cache reaches a core with a fetch of the line
        in flight. The data arrives after the ack, and the core holds a line that the directory has cleared.
      - Every probe invalidates the line in all three structures, including a fetch in flight, whose data is
        discarded.
-     - ``+test=back_invalidation``, ``+test=random +seed=1``, ``make model``
-     - not yet run
+     - ``+test=back_invalidation``, ``+test=random +seed=1``
+     - pass (the message model keeps one state per line, so it does not cover this)
    * - S3
      - serious
      - Way 5 carries a single-bit error, and the older lookup, which changed way 4, holds way 5 raw in its
@@ -169,7 +169,7 @@ Murphi models.
      - Presence forwarding takes only the way that the older lookup changed, and the other way comes from
        the younger lookup's own corrected read.
      - ``+test=same_set`` (same word, with an injected single error in the partner way), ``make model``
-     - not yet run
+     - pass; pipeline model passes with forwarding by way (it has no errors)
    * - S4
      - serious
      - After ``rst_n`` alone a bank waits for the grant of an own request accepted before the reset, which
@@ -178,7 +178,7 @@ Murphi models.
      - ``bank_dir_ready`` tells the banks to forget own requests not yet granted and reissue them after it
        rises. Cores discard the data of fetches in flight when ``core_dir_ready`` falls.
      - ``+test=reset_clk``, ``make model``
-     - not yet run
+     - pass
    * - S5
      - serious
      - A tag way with a flipped bit is dropped from the hit. An own request to its line misses and is
@@ -188,7 +188,7 @@ Murphi models.
        holders, and an own request in the set is ordered behind that set probe.
      - ``+test=config`` (tag parity injection followed by an own request and a fill miss in the set),
        ``make model``
-     - not yet run
+     - pass; with line matching off the message model finds a fill escaping a recovered way
    * - S6
      - serious
      - The top's IR run at the top's own power leaves out the partitions' current, 48 mW of SRAM power
@@ -196,7 +196,7 @@ Murphi models.
      - The top's IR run includes every partition's full-load power with its SRAMs, each partition counted
        with its own full-load run.
      - ``signoff`` check ir at the top, summed IR script
-     - not yet run
+     - not yet run; the top counts each partition at its own run's power
 
 The remaining bench runs cover no single fault and check the block as a whole: ``+test=reset_tap`` (``trst_n``
 alone in mid-traffic, with a TAP access in the first cycle after it) and ``+test=random +seed=1``. The

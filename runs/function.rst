@@ -33,12 +33,48 @@ on the RTL at both levels (``signoff run signoff/idir.toml --only lock,design,be
 Mutants
 -------
 
-The first mutant runs (``--only mutants``, queue depth 24) caught 20 of 30 at the partition and 22 of
-30 at the top, against 26, and passed the control-logic draw at both levels. The survivors were priority
-encoders of the tag lookup whose lowest-index rules no test reached, the SEC-DED decoder's syndrome
-compare (single errors at few positions), ECC disabled with a double error, clock-gate enables of high
-pending slots, BIST sequencing, the arbiter's round-robin order, high bit positions of error injection,
-and per-bank forwarding and emptiness. Each got a directed phase in an existing run.
+.. list-table::
+   :header-rows: 1
 
-The probe-pending bit of a presence word is written from the pending table and is never read by any
-decision, so no port can observe a mutant on it. Such a survivor stays, with this reason.
+   * - draw
+     - first run
+     - after the directed phases
+     - bar
+   * - partition, all modules
+     - 20 of 30
+     - 29 of 30
+     - 26
+   * - partition, control logic
+     - 19 of 20
+     - 20 of 20
+     - 14
+   * - top, all modules
+     - 22 of 30
+     - 26 of 30
+     - 26
+   * - top, control logic
+     - 19 of 20
+     - 19 of 20
+     - 14
+
+The first survivors were priority encoders of the tag lookup whose lowest-index rules no test reached,
+the SEC-DED decoder's syndrome compare (single errors at few positions), ECC off with a double error,
+clock-gate enables of pending slots, the arbiter's round-robin order, high bit positions of error
+injection, and per-bank forwarding. Each got a directed phase in an existing run: single flips at all 31
+code positions, double hits and two bad ways in one set for all 28 way pairs, victim fallback, odd-way
+recovery ahead of an own request in every bank, exact round-robin order with four banks presenting at
+once, and 32 pending slots in use at once.
+
+Survivors left, with the reason each is not caught:
+
+* Probe-pending bit of a presence word (``result_pending``). It is written from the pending table and
+  never read for a decision, so no port can observe it.
+* BIST fail capture (``finish`` without its state term, and the TAP-side reset synchronizer of the BIST
+  control stuck). Both change only how fail bits are captured, and with fault-free macro models the fail
+  bits are always zero.
+* Bank 2's ``empty`` without its queue term. It shows only if a request reaches an idle bank exactly at
+  the edge where BIST closes the ports, which follows a ``tck`` update through a synchronizer. A sweep of
+  the request's offset over several BIST runs would reach it and is not written.
+* ``changed_ways`` in bank 1 with the way's low bit stuck at 0 (the even-way form). No ordering of writes
+  and injections was found in which the forwarded value differs from the macro read. This is not proved.
+* The clock-gate enable of pending slot 36 (control draw). At most 35 slots are ever in use.

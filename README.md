@@ -26,7 +26,7 @@ routing, GDS and a whole sign-off run are still to come.
 | SLVT share | at most 32% of cells | 14.4% partition, 5.7% top (placed) | placement at depth 24 |
 | channels between partitions | at most 10 um | 9.18 to 9.45 um | `scripts/channel_widths.tcl` on the top floorplan |
 | line and branch coverage | at least 90% | 99.1% lines, 94.6% branches | `signoff run signoff/idir.toml --only coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | see [function](runs/function.rst) | `--only mutants` |
+| mutants caught | 26 of 30, 14 of 20 in control | partition 29 and 20, top 26 and 19 | `--only mutants` ([function](runs/function.rst)) |
 | standard-cell power, idle and quarter against full | at most 15% and 40% | not measured | needs the routed design |
 | static IR drop at 1.25 times full load | at most 3% per rail | not measured | needs the routed design |
 | setup and hold, both modes, SS and FF, extracted | no negative slack | not measured | needs the routed design |
