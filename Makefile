@@ -9,6 +9,7 @@ FLOW := $(MAKE) --no-print-directory -C flow NUM_CORES=$(FLOW_CORES)
 # the test command: function at both levels, the partition through placement,
 # early sign-off at both levels and the floorplan check
 test:
+	$(MAKE) --no-print-directory -C flow views
 	scripts/run_tests.sh function-bank function-top flow-bank,early-bank,floorplan synth-top,early-top
 
 test-function-bank:

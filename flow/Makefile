@@ -42,10 +42,11 @@ endif
 
 # A stage runs again only when the content of one of its inputs changes. Each
 # stage's hash file is rewritten only then, and the stage's outputs depend on it.
+# Two makes may check one hash at once (the CI chains), hence a private temporary file.
 define hash
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1) | sed 's| $(ROOT)/| |'; echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+	@new=$$(mktemp $@.XXXXXX); { sha256sum $(1) | sed 's| $(ROOT)/| |'; echo '$(2)'; } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
 # openroad stage: script, log name
