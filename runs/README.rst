@@ -4,7 +4,7 @@ Runs
 Every figure below is at SS (0.63 V, 100 C) in mode ``func`` with 33 ps setup uncertainty and 5% derates
 (10% on the typical-only macro views), ideal clocks and placement parasitics, so each is an estimate
 until the clock tree and extraction exist. Hold is before any hold repair. The stage reached is that of
-the flow in ``flow/``; no run has been routed yet, so overflow and DRC are not measured.
+the flow in ``flow/``. Overflow is that of global routing and DRC that of the detailed router.
 
 .. list-table::
    :header-rows: 1
@@ -79,11 +79,53 @@ the flow in ``flow/``; no run has been routed yet, so overflow and DRC are not m
      - not run
      - die 394.308 x 206.820 um, 12,811 cells
      -
+   * - partition, depth 24, chains grouped by clock gate
+     - ``idir_bank``
+     - placement
+     - +1.8 ps
+     - 0
+     -
+     - not run
+     - not run
+     - core 15,295.5 um2, 14,417 cells, 53.7%
+     - `partition_clock_tree.rst`_
+   * - top on the placed partition's views
+     - ``idir``
+     - placement
+     - +3.4 ps
+     - 0
+     - +7.2 ps
+     - not run
+     - not run
+     - die 394.308 x 206.820 um, 12,783 cells
+     -
+   * - partition, depth 24, clock tree and routing (chains not yet grouped)
+     - ``idir_bank``
+     - detailed route, in progress
+     - +1.0 ps at global route
+     - 0
+     - +8.0 ps at global route
+     - 0
+     - 1,395 after the second router iteration
+     - 2,651 hold buffers at the tree
+     - `partition_clock_tree.rst`_
+   * - top clock tree on the placed partition's views
+     - ``idir``
+     - clock tree, stopped (RSZ-0060)
+     - -546.4 ps before repair
+     -
+     - -420.3 ps before repair
+     -
+     -
+     - 3,339 hold buffers, then the buffer limit
+     - `top_clock_tree.rst`_
 
 .. _partition_floorplan.rst: partition_floorplan.rst
 .. _scan_enable_repair.rst: scan_enable_repair.rst
 .. _pdn_strap_phase.rst: pdn_strap_phase.rst
 .. _queue_depth.rst: queue_depth.rst
+.. _partition_clock_tree.rst: partition_clock_tree.rst
+.. _top_clock_tree.rst: top_clock_tree.rst
 
 Layout pictures: ``idir_bank_placed.png`` and ``idir_placed.png`` (placement, depth 24).
 Function, coverage and mutant runs are in `function.rst`_.
