@@ -101,12 +101,12 @@ the flow in ``flow/``. Overflow is that of global routing and DRC that of the de
      -
    * - partition, depth 24, clock tree and routing (chains not yet grouped)
      - ``idir_bank``
-     - detailed route, in progress
+     - detailed route, iteration 8 of 20 at the close of this record
      - +1.0 ps at global route
      - 0
      - +8.0 ps at global route
      - 0
-     - 1,395 after the second router iteration
+     - 4 (7,393 after the first iteration)
      - 2,651 hold buffers at the tree
      - `partition_clock_tree.rst`_
    * - top clock tree on the placed partition's views

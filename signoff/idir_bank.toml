@@ -3,6 +3,7 @@ design = "designs/idir_bank.json"
 
 [vars]
 load = "workload"
+layout = "final"
 
 # power per workload: -D load=quarter or -D load=idle selects another run of the bench
 [power]
@@ -12,7 +13,7 @@ to_ns = "window_end_ns"
 
 [files]
 synth = "build/flow/idir_bank/1_synth.v"
-odb = "build/flow/idir_bank/final.odb"
+odb = "build/flow/idir_bank/$layout.odb"
 gds = "build/flow/idir_bank/final.gds"
 
 [[mode]]
