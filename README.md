@@ -10,8 +10,10 @@ macros) and a top (`idir`) with the bank arbiter, the ownership table, eight pro
 
 ![top level after placement](runs/idir_small.png)
 
-The design is **not signed off**. Both levels are placed on their designed floorplans; the clock tree,
-routing, GDS and a whole sign-off run are still to come.
+The design is **not signed off**. Both levels are placed on their designed floorplans. The partition
+has been taken through its clock tree and global routing (no overflow) into detailed routing; the top's
+clock tree waits for the routed partition's views, and no GDS or whole sign-off run exists yet
+([runs](runs/README.rst)). The RTL is not frozen.
 
 ## Targets
 
@@ -48,7 +50,11 @@ models. The ASAP7 kit and the flow's asap7 platform are used where they lie.
 | `make place` | both levels through placement, with the partition's abstract and timing views for the top |
 | `make -C flow check LEVEL=idir_bank` | the floorplan and scan targets on the placed partition |
 
-Build results go to `build/`, which is never committed. Documents: `doc/specification.rst` (the
+`make test` passed on a clean clone in about 14 minutes of this machine (7 steps passed, 0 failed). Its
+early sign-off runs also catch unconstrained endpoints and constraints that match nothing, the placement
+stage stops on an illegal placement (`check_placement`), and the grid stage stops on a dropped via or a
+supply that does not reach every instance (`check_power_grid`). Build results go to `build/`, which is
+never committed. Documents: `doc/specification.rst` (the
 specification, with floorplan, clocking, power and test), `doc/interface.rst` (ports, registers and
 request outcomes), `doc/design_review.rst` (review findings and the test or run that covers each),
 `murphi/README.rst`, `scripts/README.rst` (the project's own checks) and `runs/` (run table and records).
