@@ -101,14 +101,15 @@ the flow in ``flow/``. Overflow is that of global routing and DRC that of the de
      -
    * - partition, depth 24, clock tree and routing (chains not yet grouped)
      - ``idir_bank``
-     - detailed route, iteration 8 of 20 at the close of this record
+     - detailed route (20 iterations)
      - +1.0 ps at global route
      - 0
      - +8.0 ps at global route
      - 0
      - 4 (7,393 after the first iteration)
      - 2,651 hold buffers at the tree
-     - `partition_clock_tree.rst`_
+     - `partition_clock_tree.rst`_, `partition_route.rst`_, `partition_routed_signoff.rst`_ (sign-off
+       timing on it: setup +9.1 ps, hold +2.9 ps)
    * - top clock tree on the placed partition's views
      - ``idir``
      - clock tree, stopped (RSZ-0060)
@@ -126,6 +127,8 @@ the flow in ``flow/``. Overflow is that of global routing and DRC that of the de
 .. _queue_depth.rst: queue_depth.rst
 .. _partition_clock_tree.rst: partition_clock_tree.rst
 .. _top_clock_tree.rst: top_clock_tree.rst
+.. _partition_route.rst: partition_route.rst
+.. _partition_routed_signoff.rst: partition_routed_signoff.rst
 
 Layout pictures: ``idir_bank_placed.png`` and ``idir_placed.png`` (placement, depth 24).
 Function, coverage and mutant runs are in `function.rst`_.
