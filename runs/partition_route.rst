@@ -15,10 +15,11 @@ fault in each of the four macro columns::
         srcs: inst:u_tag0.u_ram net:u_tag1.read_data\[0\]
         bbox = (59.6260, 49.8720) - (59.6500, 49.9200) on Layer M4
 
-The floorplan stacks the two macros of a column with no gap, so the M4 wire that leaves the upper
+The floorplan stacked the two macros of a column with no gap, so the M4 wire that leaves the upper
 macro's ``rd_out[0]``, the pin next to its lower edge, runs within spacing of the lower macro's
-obstruction. No iteration can move it. The floorplan must leave a gap of at least one M4 pitch between
-the two macros of a column; that change and the rerun have not been made.
+obstruction. No iteration can move it. The floorplan now leaves two rows (0.54 um) between the macros
+of a column. The partition placed with that change at 14,435 cells, 53.8%, WNS +2.8 ps, and the grid,
+floorplan check and early sign-off passed; it has not been routed again.
 
 .. list-table::
    :header-rows: 1

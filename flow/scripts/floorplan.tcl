@@ -97,7 +97,10 @@ if {$level eq "idir_bank"} {
   set free [expr {$core_width - [llength $columns] * $ram_width - ($pairs * 2 - 1) * $macro_halo}]
   set west_zone [snap [expr {$free / 2}] $site_width]
   set channel [snap [expr {$free / 2 / $pairs}] $site_width]
-  set bottom [snap [expr {$core_margin + ($core_height - $stack * $ram_height) / 2}] $row_height]
+  # Two rows between the macros of a column: abutted, the upper macro's
+  # rd_out[0] wire on M4 came within spacing of the lower macro's obstruction.
+  set stack_gap [expr {2 * $row_height}]
+  set bottom [snap [expr {$core_margin + ($core_height - $stack * $ram_height - ($stack - 1) * $stack_gap) / 2}] $row_height]
 
   # M5 strap phase
   # A VDD/VSS pair of M5 straps (pdn.tcl: offset 1.50, width 0.12, spacing
@@ -112,7 +115,7 @@ if {$level eq "idir_bank"} {
     lassign $column prefix first orientation
     set x [expr {$core_margin + $strap_phase + round(($x - $core_margin - $strap_phase) / $strap_pitch) * $strap_pitch}]
     for {set tier 0} {$tier < $stack} {incr tier} {
-      set y [expr {$bottom + $tier * $ram_height}]
+      set y [expr {$bottom + $tier * ($ram_height + $stack_gap)}]
       place_macro -macro_name $prefix[expr {$first + $tier}].u_ram -location [list $x $y] -orientation $orientation
     }
     # a channel after a mirrored column, a back-to-back gap after the others
