@@ -15,6 +15,7 @@
     "rtl/idir_probe_issue.sv",
     "rtl/idir_bank.sv",
     "rtl/idir_sync.sv",
+    "rtl/idir_reset_sync.sv",
     "rtl/idir_regfile_32x46.sv",
     "rtl/idir_tap.sv",
     "rtl/idir_bist_control.sv",

@@ -43,6 +43,7 @@
     "top": "idir_tb",
     "files": [
       "rtl/idir_sync.sv",
+      "rtl/idir_reset_sync.sv",
       "rtl/idir_regfile_32x46.sv",
       "rtl/idir_tap.sv",
       "rtl/idir_bist_control.sv",

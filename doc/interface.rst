@@ -513,8 +513,8 @@ again. A new start needs a 0 and then a 1 written to ``BIST_START``.
 ``trst_n`` alone
 ~~~~~~~~~~~~~~~~
 
-``trst_n`` is synchronized into ``tck`` and resets the TAP synchronously, so it must be low for at least
-two ``tck`` cycles with ``tck`` running. It puts the controller in Test-Logic-Reset, selects ``IDCODE``
+``trst_n`` resets the TAP on the first rising edge of ``tck`` after it falls, so it must be low for at
+least one ``tck`` cycle with ``tck`` running. It puts the controller in Test-Logic-Reset, selects ``IDCODE``
 and clears the BIST start level. Five ``tck`` cycles with ``tms`` high have the same effect. Requests,
 probes, grants and fill beats go on unchanged. A BIST run in progress finishes and is followed by its
 sweep, and its result can be read once ``trst_n`` is high again.

@@ -21,24 +21,26 @@ Levels and names
      - module
      - instances
      - configuration
-     - estimated placed cells
+     - planned placed cells
    * - partition
      - ``idir_bank``
      - ``u_bank0`` to ``u_bank3``, one per L2 bank
      - ``signoff/idir_bank.toml``
-     - 22,000 each
+     - about 14,500 each (ceiling 29,000)
    * - top
      - ``idir``
      - one
      - ``signoff/idir.toml``
-     - 16,000 own
+     - about 13,000 own (ceiling 26,000)
 
 The partition is hardened once and placed four times. Its request queue depth (``REQUEST_QUEUE_DEPTH``, 8
-to 24) is the sizing parameter, set from the first placed cell count to come nearest 22,000 placed
-cells. It is 24, the largest setting, because the partition placed at 14,412 cells even so (run record
-on the request queue depth). Constants are in the package ``idir_pkg``. The SRAMs, the clock gate and the
-synchronizer are used only through the wrappers ``idir_sram_256x64``, ``idir_regfile_32x46``,
-``idir_clock_gate`` and ``idir_sync``.
+to 24) is the sizing parameter. It is 24, the largest setting. The planned sizes follow the first
+synthesis at that depth. The first estimates (22,000 cells a partition, 16,000 at the top) were high
+because they took a sixth of the cells to be flops and 0.12 um2 as the mean cell, while the RTL maps to
+about 3,200 flops a partition with most of the compare logic in wide AOI and XOR cells (run record on the
+request queue depth). Constants are in the package ``idir_pkg``. The SRAMs, the clock gate and the
+synchronizers are used only through the wrappers ``idir_sram_256x64``, ``idir_regfile_32x46``,
+``idir_clock_gate``, ``idir_sync`` and ``idir_reset_sync``.
 
 Clocks and modes
 ----------------
@@ -63,7 +65,8 @@ Uncertainty is 33 ps for setup and 8 ps for hold on both clocks in both modes. T
 Three signals cross between ``clk`` and ``tck``. The BIST start level goes from ``tck`` to ``clk`` through
 ``idir_sync``, and BIST done goes back the same way. The 40 fail bits are copied into ``tck`` only while
 the synchronized done is high, and the ``clk`` side holds them constant from before done rises, so they
-need no synchronizer. ``rst_n`` enters ``clk`` and ``trst_n`` enters ``tck`` through ``idir_sync``.
+need no synchronizer. ``rst_n`` enters ``clk`` through ``idir_sync``, and ``trst_n`` enters ``tck`` through
+``idir_reset_sync``.
 
 Reset
 -----
@@ -71,9 +74,13 @@ Reset
 ``rst_n`` resets the ``clk`` domain and ``trst_n`` the TAP. Neither reaches the other domain. No ASAP7 scan
 flop has an asynchronous reset, so registers that hold state reset synchronously. ``rst_n`` passes a
 two-stage synchronizer at the top, which feeds the top's ``clk`` logic and the four partitions, and each
-partition registers it once more. ``trst_n`` is synchronized into ``tck`` in the same way and resets the TAP
-controller, its instruction register and the BIST start level. Registers that are fully written before they
-are read (data fields of queues and pipeline stages, free entries of tables) have no reset.
+partition registers it once more. ``trst_n`` clears the two stages of ``idir_reset_sync`` directly, which
+are the only flops with an asynchronous reset (``DFFASRHQNx1``, not a scan flop), and the stages release on
+the second rising edge of ``tck``. Their output resets the TAP controller, its instruction register and the
+BIST start level synchronously, on the first rising edge of ``tck`` after ``trst_n`` falls. The start level
+is therefore known before the ``clk`` side leaves a reset that ends together with ``trst_n``. Registers that
+are fully written before they are read (data fields of queues and pipeline stages, free entries of tables)
+have no reset.
 
 The fill stage has no reset, because the bus belongs to the neighbor and a reset of this block must not
 drop its beats. A ``rst_n`` alone empties the directory and every queue and table, stops a BIST run, runs
@@ -489,6 +496,10 @@ M1 to M6.
    * - core at 1.6:1
      - 158 x 99 um
 
+The floorplan stage sizes the core from the synthesized cells (2,494.8 um2 at depth 24) and the macros at
+53%. The core is 156.492 x 97.740 um and the die 158.652 x 99.900 um (15,849 um2), within the
+specification's goal of 16,000 um2.
+
 A column of four macros is 168 um tall and needs a core taller than about 172 um. At 1.6:1 that core is
 107.5 um wide and 18,490 um2, and at 53% it leaves room for 4,180 um2 of cells, about 35,000 cells. The
 orientation is therefore taken from the first synthesis. The expected partition is wide, with its port edge
@@ -535,9 +546,12 @@ edge, core ports and the fill output on the north edge, test pins on the west ed
    * - die area
      - 0.082 mm2
 
-The spine's width is set by routing, not by cells. The top's 16,000 cells (about 1,920 um2) and eight
+The spine's width is set by routing, not by cells. The top's 13,000 cells (about 1,850 um2) and eight
 ``fakeregfile_32x46`` macros (6.08 x 16.8 um, 817 um2 together) fill about a sixth of an 80 by 208 um
-spine.
+spine. The floorplan stage rounds the east column's x and the north row's y to the partitions' 2.16 um
+placement grid, so that every partition keeps its rails and straps on the top's grid. On the partition of
+158.652 x 99.900 um that gives a die of 398.412 x 207.900 um (82,830 um2, within the goal of 84,500 um2), a
+spine of 81.108 um and a channel of 8.100 um between the two partitions of a column.
 
 Clocking
 --------

@@ -150,10 +150,10 @@ module idir_bist_control (
     .q   (bist_done_tck)
   );
 
-  idir_sync u_trst_sync (
-    .clk (tck),
-    .d   (trst_n),
-    .q   (trst_n_synced)
+  idir_reset_sync u_trst_sync (
+    .clk     (tck),
+    .reset_n (trst_n),
+    .q       (trst_n_synced)
   );
 
   // fail is only copied while the synchronized done is high, and the clk side holds it from before done rises

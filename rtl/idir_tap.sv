@@ -41,13 +41,13 @@ module idir_tap
   logic [3:0]  instruction_shift;
   logic [40:0] data_shift;
 
-  // ASAP7 has no flop with an asynchronous reset, so trst_n is synchronized into tck and resets the
-  // controller synchronously. trst_n must therefore be low for at least two tck cycles, and its
-  // release is clean. Five tck cycles with tms high reach Test-Logic-Reset as well, which has the same effect.
-  idir_sync u_trst_sync (
-    .clk (tck),
-    .d   (trst_n),
-    .q   (trst_n_synced)
+  // trst_n clears the synchronizer at once and the controller resets on the next rising edge of tck,
+  // so the BIST start level is known before the clk side leaves its own reset. Five tck cycles with tms
+  // high reach Test-Logic-Reset as well, which has the same effect.
+  idir_reset_sync u_trst_sync (
+    .clk     (tck),
+    .reset_n (trst_n),
+    .q       (trst_n_synced)
   );
 
   assign tap_reset = ~trst_n_synced | state == TEST_LOGIC_RESET;
