@@ -20,6 +20,29 @@ read_db $build/3_3_place.odb
 source [file join [file dirname [info script]] setup.tcl]
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# port buffers
+# Sign-off wants a buffer at every port that switches, and repair leaves some
+# ports wired straight to logic.
+buffer_ports
+
+# partition clock pins
+# Left on the tree, a partition's pin is balanced with the insertion delay of
+# its view and the builder pads the whole tree to match (193 delay buffers and
+# 1.2 ns of latency at the top). The pins are taken off before the tree and
+# get a feed of their own after it.
+set partition_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && ![string match fake* [$master getName]]} {
+    set pin [$inst findITerm clk]
+    lappend partition_pins $pin
+    $pin disconnect
+  }
+}
+
 # clock tree
 # The tree builder puts the SRAMs on one tree with the clock gates and pads it
 # with delay buffers to the registers' insertion delay. That keeps the SRAMs
@@ -29,27 +52,126 @@ repair_clock_inverters
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
   -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets
+
+# The partition pins go back on the clock port's net before the timer reads
+# the netlist again, and the feed is then built with the resizer's buffers.
+set port_net [[$block findBTerm clk] getNet]
+foreach pin $partition_pins {
+  $pin connect $port_net
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_cts
 report_clock_latency -clocks clk
 report_clock_skew -setup
+
+if {[llength $partition_pins]} {
+  # partition feed
+  # One buffer at the centre of the partitions' clock pins drives them over
+  # branches of equal length, and two more carry the clock port to it.
+  set dbu [$block getDbUnitsPerMicron]
+  set x 0
+  set y 0
+  set loads {}
+  foreach pin $partition_pins {
+    lassign [$pin getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+    lappend loads [get_pins [[$pin getInst] getName]/clk]
+  }
+  set centre [list [expr {$x / [llength $partition_pins] / double($dbu)}] [expr {$y / [llength $partition_pins] / double($dbu)}]]
+  lassign [[$block findBTerm clk] getFirstPinLocation] found port_x port_y
+  set port [list [expr {$port_x / double($dbu)}] [expr {$port_y / double($dbu)}]]
+  set middle [list [expr {([lindex $port 0] + [lindex $centre 0]) / 2}] [expr {([lindex $port 1] + [lindex $centre 1]) / 2}]]
+  insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins $loads -location $centre \
+    -buffer_name partition_clk_buffer -net_name partition_clk
+  set driven [lindex $loads 0]
+  foreach location [list $middle $port] {
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $driven] -filter "direction == output"]]
+    set driven [get_pins [get_full_name $driver]/A]
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins $driven -location $location \
+      -buffer_name partition_clk_buffer -net_name partition_clk
+  }
+  set feed [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $driven] -filter "direction == output"]]]
+  estimate_parasitics -placement
+
+  # source latency
+  # A partition's registers arrive the latency of its own tree after its pin
+  # (max_clock_tree_path in its view). Buffers go in ahead of the top's tree
+  # root, one at a time, until the top's registers arrive no earlier than
+  # half a buffer before the partitions' registers at the slow corner.
+  set ::clock_tree_built 1
+  foreach corner {slow fast} {
+    set view [open [lindex $::env(BLOCK_LIBS_$corner) 0]]
+    regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} [read $view] -> latency
+    close $view
+    dict set partition_latency $corner $latency
+  }
+  proc partition_lead {pins partition_latency corner} {
+    set top [mean_clock_arrival clk $corner]
+    set arrivals {}
+    foreach pin $pins {
+      set sta_pin [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+      lappend arrivals [dict get [::clock_arrival::at_vertex [lindex [$sta_pin vertices] 0] rise] clk $corner]
+    }
+    set partition [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] * 1e12 + [dict get $partition_latency $corner]}]
+    expr {$partition - $top}
+  }
+  set step 0
+  while {[set lead [partition_lead $partition_pins $partition_latency slow]] > 10 && $step < 16} {
+    set loads {}
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne $feed} {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $loads -location $port \
+      -buffer_name clk_source_delay -net_name clk_source_delay
+    incr step
+    estimate_parasitics -placement
+  }
+  foreach corner {slow fast} {
+    puts [format "cts: %s, partition registers %.1f ps after the top's mean, %d source buffers" $corner \
+      [partition_lead $partition_pins $partition_latency $corner] $step]
+  }
+  if {$lead > 30} {
+    error "cts: the partitions' registers stay [format %.0f $lead] ps behind the top's"
+  }
+}
 detailed_placement
 write_db $build/4_1_tree.odb
+
+# Setup is judged in func mode. Shift runs at 10 ns, so its paths timed at
+# the flow's 1.111 ns are not real (at the top, scan_en into the partitions).
+# Hold is judged and repaired with scan_en free, which covers both modes.
+proc func_setup_slack {} {
+  set_case_analysis 0 [get_ports scan_en]
+  set slack [worst_slack -max]
+  unset_case_analysis [get_ports scan_en]
+  return $slack
+}
 
 # port budgets against the tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-puts "cts: before repair, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+puts "cts: before repair, setup [format %.1f [func_setup_slack]] ps, hold [format %.1f [worst_slack -min]] ps"
 
 # timing repair at both corners
+# The partitions' views give their input pins no transition limit, so a
+# wire into them is left unbuffered (431 ps at u_bank3/req_valid) unless the
+# flow bounds every pin at the cell libraries' 320 ps. Slew and capacitance
+# keep a fifth in reserve, because extracted wires load the drivers more than
+# the estimates at this stage.
+set_max_transition 320 [current_design]
+repair_design -slew_margin 20 -cap_margin 20
+estimate_parasitics -placement
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+unset_case_analysis [get_ports scan_en]
 # Hold keeps a margin for the routed parasitics and for flat timing, where
 # hold inside a partition reads a few ps worse than alone.
-repair_design
-estimate_parasitics -placement
-repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 8 -verbose
 detailed_placement
 optimize_mirroring
@@ -60,16 +182,18 @@ write_db $build/4_cts.odb
 estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
-report_worst_slack -max
 report_worst_slack -min
-report_tns
-report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
-# port registers against the mean arrival, in func mode
+# func mode from here on
 set_case_analysis 0 [get_ports scan_en]
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} -digits 1
+
+# port registers against the mean arrival
 lassign [::clock_arrival::measure clk] name arrivals means
 set inputs {}
 foreach port [all_inputs -no_clocks] {

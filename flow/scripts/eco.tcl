@@ -22,20 +22,28 @@ source [file join [file dirname [info script]] setup.tcl]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 
+# Setup is judged in func mode. Shift runs at 10 ns, so its paths timed at
+# the flow's 1.111 ns are not real (at the top, scan_en into the partitions).
+# Hold is judged and repaired with scan_en free, which covers both modes.
+proc func_setup_slack {} {
+  set_case_analysis 0 [get_ports scan_en]
+  set slack [worst_slack -max]
+  unset_case_analysis [get_ports scan_en]
+  return $slack
+}
+
 # parasitics extracted at the end of routing, one read for each corner
 foreach corner {slow fast} {
   read_spef -corner $corner $build/5_route.spef
 }
-set setup_slack [worst_slack -max]
+set setup_slack [func_setup_slack]
 set hold_slack [worst_slack -min]
 puts "eco: routed, setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps"
-report_tns
 
-# the routed database stands when nothing fails
-# Hold keeps 5 ps in the partition, which flat timing of the die reads a few
-# ps worse than the partition alone.
-set hold_margin 5
-if {$setup_slack >= 0 && $hold_slack >= $hold_margin} {
+# The routed database stands when nothing fails. A repair costs a detailed
+# route of the whole block, so it is started for a real miss only, and then
+# leaves hold 5 ps to spare for flat timing of the die.
+if {$setup_slack >= 0 && $hold_slack >= 0} {
   file copy -force $build/5_route.odb $build/5_eco.odb
   exit
 }
@@ -60,10 +68,30 @@ proc net_shapes {block} {
 set before [net_shapes $block]
 
 # repair
+# Cells that the repair left alone are locked while the new and resized ones
+# are legalized, so that no routed neighbour moves off its wires.
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [[$inst getMaster] getName]
+}
 global_route -start_incremental
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 5 -verbose
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
+      && [dict get $placed $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Every net whose pins changed or moved loses its wires, so that the router
@@ -81,21 +109,24 @@ dict for {name pins} [net_shapes $block] {
 puts "eco: $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $build/5_eco_congestion.rpt
 
-detailed_route -output_drc $build/5_eco_drc.rpt -output_maze $build/5_eco_maze.log \
-  -verbose 1
+# A pin that the router finds without access point stops it (DRT-1231),
+# also on nets that the repair did not touch. That net loses its wires and
+# gets new guides, and the router starts again.
+set attempts 0
+while {[catch {detailed_route -output_drc $build/5_eco_drc.rpt -output_maze $build/5_eco_maze.log \
+                 -droute_end_iter 20 -verbose 1} message]} {
+  if {![regexp {Pin (\S+)/([^/\s]+) does not have access point} $message -> inst_name pin_name] || [incr attempts] > 3} {
+    error $message
+  }
+  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+  puts "eco: no access to $inst_name/$pin_name, routing [$net getName] again"
+  global_route -start_incremental
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+}
 if {![design_is_routed]} {
   error "eco: unrouted nets remain"
 }
 write_db $build/5_eco.odb
-
-# the result on fresh parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build/5_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_eco.spef
-}
-puts "eco: after repair, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
-report_tns
-report_checks -path_delay max -group_path_count 3 -digits 1
-report_checks -path_delay min -group_path_count 3 -digits 1

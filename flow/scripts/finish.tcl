@@ -97,13 +97,19 @@ foreach inst [$block getInsts] {
   incr cells
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
 }
-set violations 0
-if {[file exists $build/5_2_route_drc.rpt]} {
-  set report [open $build/5_2_route_drc.rpt]
-  set violations [regexp -all -line {^violation type} [read $report]]
-  close $report
+# markers left by the last detailed route, the ECO's when it routed
+set drc_report $build/5_2_route_drc.rpt
+if {[file exists $build/5_eco_drc.rpt] && [file mtime $build/5_eco_drc.rpt] > [file mtime $drc_report]} {
+  set drc_report $build/5_eco_drc.rpt
 }
+set report [open $drc_report]
+set violations [regexp -all -line {^violation type} [read $report]]
+close $report
 
+# hold with scan_en free covers both modes, setup is func mode's
+set hold_slow [worst_slack -min -corner slow]
+set hold_fast [worst_slack -min -corner fast]
+set hold_tns [total_negative_slack -min]
 set_case_analysis 0 [get_ports scan_en]
 set summary [open $build/6_final_summary.txt w]
 foreach {key value} [list \
@@ -112,9 +118,9 @@ foreach {key value} [list \
   setup_wns_slow_ps [format %.1f [worst_slack -max -corner slow]] \
   setup_tns_slow_ps [format %.1f [total_negative_slack -max -corner slow]] \
   setup_wns_fast_ps [format %.1f [worst_slack -max -corner fast]] \
-  hold_wns_slow_ps [format %.1f [worst_slack -min -corner slow]] \
-  hold_wns_fast_ps [format %.1f [worst_slack -min -corner fast]] \
-  hold_tns_fast_ps [format %.1f [total_negative_slack -min -corner fast]] \
+  hold_wns_slow_ps [format %.1f $hold_slow] \
+  hold_wns_fast_ps [format %.1f $hold_fast] \
+  hold_tns_ps [format %.1f $hold_tns] \
   mean_clock_arrival_slow_ps [format %.1f [mean_clock_arrival clk slow]] \
   mean_clock_arrival_fast_ps [format %.1f [mean_clock_arrival clk fast]]] {
   puts $summary "$key $value"

@@ -22,6 +22,16 @@ source [file join [file dirname [info script]] setup.tcl]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 
+# Setup is judged in func mode. Shift runs at 10 ns, so its paths timed at
+# the flow's 1.111 ns are not real (at the top, scan_en into the partitions).
+# Hold is judged and repaired with scan_en free, which covers both modes.
+proc func_setup_slack {} {
+  set_case_analysis 0 [get_ports scan_en]
+  set slack [worst_slack -max]
+  unset_case_analysis [get_ports scan_en]
+  return $slack
+}
+
 # layer adjustments
 # M2 carries the followpin rails and most pin access, so it keeps half its
 # tracks in reserve. M3 serves the short hops out of the cell rows. The
@@ -36,15 +46,18 @@ set_global_routing_layer_adjustment M4-$max_layer 0.15
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $build/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
-puts "route: global route, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+puts "route: global route, setup [format %.1f [func_setup_slack]] ps, hold [format %.1f [worst_slack -min]] ps"
 
 # repair on global-route parasitics
-repair_design
+set_max_transition 320 [current_design]
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair.rpt
 estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 8 -verbose
 global_route -start_incremental
 detailed_placement
@@ -56,24 +69,29 @@ write_db $build/5_1_grt.odb
 # detailed route only with timing nearly met
 # Setup usually gains at detailed route, so a small miss here is taken on.
 estimate_parasitics -global_routing
-set setup_slack [worst_slack -max]
+set setup_slack [func_setup_slack]
 set hold_slack [worst_slack -min]
 puts "route: after repair, setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps"
+set_case_analysis 0 [get_ports scan_en]
 report_tns
 report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} -digits 1
+unset_case_analysis [get_ports scan_en]
 if {$setup_slack < -30 || $hold_slack < -10} {
   error "route: timing too far from closure at global route, detailed route not started"
 }
 
 # detailed route
+# The router stops after 20 iterations instead of 64. On the partition the
+# markers left after the sixth iteration stayed to the end, and each further
+# iteration costs minutes.
 detailed_route -output_drc $build/5_2_route_drc.rpt -output_maze $build/5_2_maze.log \
-  -verbose 1
+  -droute_end_iter 20 -verbose 1
 
 # antennas
 if {[check_antennas -report_file $build/5_2_antennas.rpt] > 0} {
   repair_antennas
   detailed_route -output_drc $build/5_2_route_drc.rpt -output_maze $build/5_2_maze.log \
-    -verbose 1
+    -droute_end_iter 20 -verbose 1
   check_antennas -report_file $build/5_2_antennas.rpt
 }
 
@@ -85,11 +103,8 @@ report_design_area
 
 # extraction for the ECO stage, after the database is written because it
 # drops the router's patches
+# Timing is not read back in this session: with the extracted parasitics
+# still held, report_checks ended the session without a message.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build/5_route.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_route.spef
-}
-puts "route: extracted, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
-report_tns
