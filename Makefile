@@ -3,7 +3,7 @@ FLOW_CORES ?= 8
 SIGNOFF := signoff run -j $(SIGNOFF_CORES)
 FLOW := $(MAKE) --no-print-directory -C flow NUM_CORES=$(FLOW_CORES)
 
-.PHONY: test model bench place place-bank place-top layout signoff checks clean
+.PHONY: test model bench place place-bank place-top layout views signoff checks clean
 .PHONY: test-function-bank test-function-top test-flow-bank test-early-bank test-synth-top test-early-top test-floorplan
 
 # the test command: function at both levels, the partition through placement,
@@ -57,15 +57,24 @@ place: place-top
 
 # both levels to GDS: the partition first, then the top on its routed views
 layout:
-	$(FLOW) finish abstract image LEVEL=idir_bank
-	$(FLOW) finish image LEVEL=idir
+	$(FLOW) finish abstract image routed_image LEVEL=idir_bank
+	$(FLOW) finish image routed_image congestion LEVEL=idir
+
+# hand-off views of both levels, in build/flow/LEVEL/handoff
+views: layout
+	$(FLOW) abstract LEVEL=idir
+	$(FLOW) handoff LEVEL=idir_bank
+	$(FLOW) handoff LEVEL=idir
 
 # every check of the sign-off command at both levels, then the project's own
 # checks on the final netlists and layouts; outside CI, it takes hours
+# A failing level or script does not stop the others, and still fails the target.
 signoff: layout
-	$(SIGNOFF) signoff/idir_bank.toml --out build/signoff/idir_bank; \
-	$(SIGNOFF) signoff/idir.toml --out build/signoff/idir; \
-	$(MAKE) --no-print-directory checks
+	status=0; \
+	$(SIGNOFF) signoff/idir_bank.toml --out build/signoff/idir_bank || status=1; \
+	$(SIGNOFF) signoff/idir.toml --out build/signoff/idir || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 checks:
 	scripts/run_checks.sh

@@ -50,3 +50,41 @@ $(BUILD)/$(LEVEL).lef $(foreach corner,$(CORNERS),$(BUILD)/$(LEVEL)_$(corner).li
 	    $(CURDIR)/scripts/abstract.tcl > /dev/null 2> $(LOGS)/7_abstract_$$corner.err || { cat $(LOGS)/7_abstract_$$corner.err; exit 1; }; \
 	  ! grep -E '^\[ERROR' $(LOGS)/7_abstract_$$corner.log || exit 1; \
 	done
+
+# pictures of the routed layout and of the global route's congestion
+.PHONY: routed_image congestion
+routed_image: $(BUILD)/$(LEVEL)_routed.png
+congestion: $(BUILD)/$(LEVEL)_congestion.png
+
+$(HASH)/routed_image: $(BUILD)/final.odb FORCE
+	$(call hash,$< $(CURDIR)/scripts/image.tcl)
+
+$(BUILD)/$(LEVEL)_routed.png: $(HASH)/routed_image
+	IMAGE_DB=$(BUILD)/final.odb IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit $(CURDIR)/scripts/image.tcl > $(LOGS)/routed_image.log 2>&1
+
+$(HASH)/congestion: $(BUILD)/5_1_grt.odb FORCE
+	$(call hash,$< $(CURDIR)/scripts/congestion.tcl $(SETTINGS))
+
+$(BUILD)/$(LEVEL)_congestion.png: $(HASH)/congestion
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -no_init -exit -threads $(NUM_CORES) \
+	  $(CURDIR)/scripts/congestion.tcl > $(LOGS)/congestion.log 2>&1
+
+# hand-off views: GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF of
+# the one extraction corner, and the SDC of each mode
+.PHONY: handoff
+HANDOFF_FILES := final.gds final.v final.spef $(LEVEL).lef $(foreach corner,$(CORNERS),$(LEVEL)_$(corner).lib)
+handoff: $(BUILD)/handoff/$(LEVEL)_shift.sdc
+
+$(HASH)/handoff: $(addprefix $(BUILD)/,$(HANDOFF_FILES)) FORCE
+	$(call hash,$(filter-out FORCE,$^) $(CURDIR)/scripts/handoff.tcl $(COMMON))
+
+$(BUILD)/handoff/$(LEVEL)_shift.sdc: $(HASH)/handoff
+	@mkdir -p $(BUILD)/handoff $(LOGS)
+	for file in $(HANDOFF_FILES); do \
+	  cp $(BUILD)/$$file $(BUILD)/handoff/$$(echo $$file | sed 's/^final/$(LEVEL)/'); \
+	done
+	for mode in func shift; do \
+	  MODE=$$mode STAGE=8_handoff $(OPENROAD) -log $(LOGS)/8_handoff_$$mode.log $(CURDIR)/scripts/handoff.tcl > /dev/null || exit 1; \
+	  ! grep -E '^\[ERROR' $(LOGS)/8_handoff_$$mode.log || exit 1; \
+	done

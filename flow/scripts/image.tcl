@@ -1,5 +1,11 @@
-read_db $::env(BUILD)/3_3_place.odb
+set database $::env(BUILD)/3_3_place.odb
+set image $::env(BUILD)/$::env(LEVEL).png
+if {[info exists ::env(IMAGE_DB)]} {
+  set database $::env(IMAGE_DB)
+  set image $::env(IMAGE)
+}
+read_db $database
 
 # save_image takes one display option in a session without a window, so only
 # the VDD straps are hidden
-save_image -width 1600 -display_option {{Nets/Power} false} $::env(BUILD)/$::env(LEVEL).png
+save_image -width 1600 -display_option {{Nets/Power} false} $image
