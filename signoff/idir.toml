@@ -1,4 +1,4 @@
-include = "signoff/idir.limits.toml"
+include = ["signoff/idir.limits.toml", "signoff/idir_bumps.toml"]
 design = "designs/idir.json"
 
 [vars]
