@@ -434,6 +434,11 @@ write, a further ``INJECT`` packet to any bank may change which bits are flipped
 every fill and every recovery, and presence words by every fill, every evict hit, every own hit and every
 recovery.
 
+The flips are made at the macro's write port only. A lookup to the same set in the next issue slot takes the
+word forwarded from the write, without the flips, and writes its own result over them, so the injected error
+is seen only by a lookup that reads the set from the macro. Software that checks an injection must leave at
+least 12 cycles between the corrupting write and the next request to the set.
+
 Bits 31:0 of a macro word hold way ``2m`` and bits 63:32 way ``2m+1``. Within a way, the tag layout is
 ``[27:0]`` tag, ``[28]`` valid, ``[29]`` use, ``[30]`` and ``[31]`` parity, and the presence layout is
 ``[23:0]`` holders, ``[24]`` probe-pending, ``[29:25]`` check bits, ``[30]`` overall parity and ``[31]``

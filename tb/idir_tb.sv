@@ -1108,6 +1108,56 @@ module idir_tb;
     same_set_forwarding(2, 8'h74);
     same_set_fallback(0, 8'hB0);
     same_set_fallback(3, 8'hC0);
+    for (int pair = 0; pair < WAY_PAIRS; pair++)
+      same_set_partner_after_recovery(pair, 8'h98 + pair);
+  endtask
+
+  // Both ways of a pair go bad, and the recovery of the even way writes it back valid (tag 0) through an
+  // injection. The odd way's recovery in the next slot forwards only the odd way, so the fill behind it
+  // reads the even way from the macro and must take the odd way, which a fill with only that way enabled
+  // then back-invalidates.
+  task automatic same_set_partner_after_recovery(int pair, int set);
+    logic [35:0] even_line;
+    logic [35:0] fill_line;
+    int backs [BANKS];
+    even_line = address(16'h7800 + 16 * pair + 2 * pair, set);
+    fill_line = address(16'h7880 + pair, set);
+    for (int b = 0; b < BANKS; b++)
+      for (int w = 0; w < WAYS; w++)
+        push(b, OP_FILL, (w + b) % CORES, w % 3, address(16'h7800 + 16 * pair + w, set));
+    drain(1000);
+
+    // parity of both ways, then the injection that the even way's recovery will take
+    for (int b = 0; b < BANKS; b++) begin
+      if (way_of(b, even_line) != 2 * pair)
+        board.error($sformatf("bank %0d set %h is not filled in way order", b, set));
+      inject(b, 0, TAG_PARITY_LOW, 32 + TAG_PARITY_LOW);
+    end
+    for (int b = 0; b < BANKS; b++)
+      push(b, OP_FILL, (b + 5) % CORES, 1, even_line);
+    drain(1000);
+    for (int b = 0; b < BANKS; b++)
+      inject(b, 0, TAG_VALID, TAG_PARITY_LOW);
+
+    // two recoveries, then the fill
+    for (int b = 0; b < BANKS; b++)
+      push(b, OP_FILL, (b + 3) % CORES, 2, fill_line);
+    drain(1000);
+    for (int b = 0; b < BANKS; b++)
+      if (way_of(b, fill_line) != 2 * pair + 1 || way_of(b, address(0, set)) != 2 * pair)
+        board.error($sformatf("bank %0d: model put the fill in way %0d and line 0 in way %0d, expected %0d and %0d", b,
+                              way_of(b, fill_line), way_of(b, address(0, set)), 2 * pair + 1, 2 * pair));
+
+    configure(REG_WAY_ENABLE, 28'(1 << (2 * pair + 1)));
+    for (int b = 0; b < BANKS; b++) begin
+      backs[b] = rounds_of(KIND_BACK_INVALIDATE, b);
+      push(b, OP_FILL, (b + 6) % CORES, 0, address(16'h7890 + pair, set));
+    end
+    drain(1000);
+    for (int b = 0; b < BANKS; b++)
+      if (rounds_of(KIND_BACK_INVALIDATE, b) != backs[b] + 1)
+        board.error($sformatf("bank %0d: model made no back-invalidation of the fill in the odd way", b));
+    configure(REG_WAY_ENABLE, 28'hFF);
   endtask
 
   // victim fallback to the lowest eligible way
@@ -1531,10 +1581,10 @@ module idir_tb;
     if (status[40] !== 1'b0)
       board.error("BIST done still set after rst_n stopped the run");
 
-    // a clean run to the end
+    // a clean run to the end, with an own request taken in the cycle that closes the ports
     bist_start_level(0);
     bist_running = 1;
-    bist_start_level(1);
+    bist_start_aimed(2);
     wait_dir_ready_level(0, 5000, "after the third BIST start");
     wait_dir_ready_level(1, 8000, "after the third March");
     bist_running = 0;
@@ -1546,9 +1596,150 @@ module idir_tb;
     drain(3000);
   endtask
 
+  // The start level reaches clk through two flops, and the ports close at the third clk edge after the
+  // tck edge that leaves Update-DR. The TAP waits in Pause-DR until that edge falls on the bank's late
+  // issue phase, so the request is still at the head of an idle queue when the ports are first seen quiet.
+  task automatic bist_start_aimed(int bank);
+    logic [35:0] line;
+    longint edge_ref;
+    longint time_ref;
+    longint clk_ps;
+    longint update_ps;
+    longint offset;
+    longint close_edge;
+    int late_parity;
+    real now_ns;
+    bit out;
+
+    // issue phase, from the lookup latency of an own request with one holder
+    line = address(16'hE100, 8'h21);
+    push(bank, OP_FILL, 4, 0, line);
+    drain(500);
+    edges(8);
+    watch_line = line_of(bank, line);
+    watch_accept = -1;
+    watch_probe = -1;
+    push(bank, OP_OWN, 0, 0, line);
+    drain(500);
+    if (watch_accept < 0 || watch_probe < 0 || watch_probe - watch_accept < 5 || watch_probe - watch_accept > 6)
+      bench_fail("no own latency of 5 or 6 cycles to find the issue phase");
+    late_parity = int'((watch_accept + (watch_probe - watch_accept == 6 ? 0 : 1)) % 2);
+    push(bank, OP_FILL, 4, 0, line);
+    drain(500);
+
+    @(posedge clk);
+    edge_ref = edge_count;
+    now_ns = $realtime;
+    time_ref = $rtoi(now_ns * 1000.0 + 0.5);
+    @(posedge clk);
+    now_ns = $realtime;
+    clk_ps = $rtoi(now_ns * 1000.0 + 0.5) - time_ref;
+
+    // shift a 1 into BIST_START and hold in Pause-DR
+    tap_ir(4'b1000);
+    tap_step(1, 0, out);
+    tap_step(0, 0, out);
+    tap_step(0, 0, out);
+    tap_step(1, 1, out);
+    tap_step(0, 0, out);
+    close_edge = -1;
+    for (int wait_cycles = 0; wait_cycles < 200 && close_edge < 0; wait_cycles++) begin
+      @(negedge tck);
+      #1;
+      now_ns = $realtime;
+      update_ps = $rtoi(now_ns * 1000.0 + 0.5) + 49000;
+      offset = (update_ps - time_ref) % clk_ps;
+      if (offset > 100 && offset < clk_ps - 100) begin
+        close_edge = edge_ref + (update_ps - time_ref) / clk_ps + 3;
+        if (close_edge % 2 != late_parity)
+          close_edge = -1;
+      end
+      tms = close_edge >= 0;
+    end
+    if (close_edge < 0)
+      bench_fail("no tck edge in 200 cycles closes the ports on the late issue phase");
+    watch_line = line_of(bank, line);
+    watch_accept = -1;
+    watch_probe = -1;
+    push_at(bank, OP_OWN, 0, 0, line, close_edge);
+    tap_step(1, 0, out);
+    tap_step(0, 0, out);
+
+    // the request must have been the last one taken, and issued one cycle late
+    while (watch_probe < 0 && edge_count < close_edge + 40)
+      edges(1);
+    if (watch_accept != close_edge || watch_probe - watch_accept != 6)
+      board.error($sformatf("own request at the closing edge %0d was accepted at %0d with its probe after %0d", close_edge,
+                            watch_accept, watch_probe));
+    foreach (l2[b])
+      if (l2[b].accepts.size() > 0 && l2[b].accepts[$] > close_edge)
+        board.error($sformatf("bank %0d took a request at edge %0d, after the ports closed", b, l2[b].accepts[$]));
+    watch_line = '1;
+  endtask
+
   task automatic tap_step_quiet(bit mode);
     bit out;
     tap_step(mode, 0, out);
+  endtask
+
+  // scans that pause and go on shifting, and scans that leave Capture at once
+  task automatic tap_pauses();
+    bit out;
+    logic [3:0] captured;
+    logic [31:0] shifted;
+
+    // IDCODE loaded with a pause after two bits
+    tap_step(1, 0, out);
+    tap_step(1, 0, out);
+    tap_step(0, 0, out);
+    tap_step(0, 0, out);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 1 || i == 3, i == 0, out);
+      captured[i] = out;
+      if (i == 1) begin
+        tap_step(0, 0, out);
+        tap_step(0, 0, out);
+        tap_step(1, 0, out);
+        tap_step(0, 0, out);
+      end
+    end
+    tap_step(1, 0, out);
+    tap_step(0, 0, out);
+    if (captured !== 4'b0001)
+      board.error($sformatf("instruction register captured %b across Pause-IR, expected 0001", captured));
+
+    // IDCODE read with a pause after 16 bits
+    tap_step(1, 0, out);
+    tap_step(0, 0, out);
+    tap_step(0, 0, out);
+    for (int i = 0; i < 32; i++) begin
+      tap_step(i == 15 || i == 31, 0, out);
+      shifted[i] = out;
+      if (i == 15) begin
+        tap_step(0, 0, out);
+        tap_step(0, 0, out);
+        tap_step(1, 0, out);
+        tap_step(0, 0, out);
+      end
+    end
+    tap_step(1, 0, out);
+    tap_step(0, 0, out);
+    if (shifted !== 32'h1D1C_0A5B)
+      board.error($sformatf("IDCODE %h across Pause-DR, expected 1d1c0a5b", shifted));
+
+    // empty DR and IR scans keep IDCODE selected
+    tap_step(1, 0, out);
+    tap_step(0, 0, out);
+    tap_step(1, 0, out);
+    tap_step(1, 0, out);
+    tap_step(0, 0, out);
+    tap_step(1, 0, out);
+    tap_step(1, 0, out);
+    tap_step(0, 0, out);
+    tap_step(1, 0, out);
+    tap_step(1, 0, out);
+    tap_step(0, 0, out);
+    check_idcode("after empty scans");
   endtask
 
   // rst_n alone in mid-traffic
@@ -1642,6 +1833,7 @@ module idir_tb;
     tap_ir(4'b0001);
     tap_reset();
     check_idcode("after a tms reset");
+    tap_pauses();
     bist_start_level(0);
     edges(200);
     random_traffic = 0;
