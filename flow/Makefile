@@ -3,7 +3,9 @@ NUM_CORES ?= 8
 
 ROOT := $(abspath $(CURDIR)/..)
 VIEWS := $(ROOT)/build/views
-BUILD := $(ROOT)/build/flow/$(LEVEL)
+# BUILD and PARTITION may name other folders, for a top built beside the main one
+# on the views of another partition run
+BUILD ?= $(ROOT)/build/flow/$(LEVEL)
 LOGS := $(BUILD)/logs
 HASH := $(BUILD)/hash
 ORFS_WORK := $(BUILD)/orfs
@@ -29,7 +31,7 @@ COMMON := $(CURDIR)/scripts/libraries.tcl $(CURDIR)/scripts/setup.tcl $(SETTINGS
 CORNERS := slow fast typical
 # The top reads the partition's views of the routed layout, or with
 # PARTITION_VIEWS=placed those of the placed partition.
-PARTITION := $(ROOT)/build/flow/idir_bank
+PARTITION ?= $(ROOT)/build/flow/idir_bank
 PARTITION_VIEWS ?= final
 VIEW_DIR := $(if $(filter placed,$(PARTITION_VIEWS)),$(PARTITION)/placed,$(PARTITION))
 ifeq ($(LEVEL),idir)

@@ -1,8 +1,13 @@
 include = ["signoff/idir.limits.toml", "signoff/idir_bumps.toml"]
 design = "designs/idir.json"
 
+# a top built in another folder on another partition's views: -D top=... -D partition=...
+# -D partition_report=... (the partition's whole sign-off run on those views)
 [vars]
 load = "workload"
+top = "build/flow/idir"
+partition = "build/flow/idir_bank"
+partition_report = "build/signoff/idir_bank/report.json"
 
 # power per workload: -D load=quarter or -D load=idle selects another run of the bench
 [power]
@@ -11,9 +16,9 @@ from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 
 [files]
-synth = "build/flow/idir/1_synth.v"
-odb = "build/flow/idir/final.odb"
-gds = "build/flow/idir/final.gds"
+synth = "$top/1_synth.v"
+odb = "$top/final.odb"
+gds = "$top/final.gds"
 
 [[mode]]
 name = "func"
@@ -25,9 +30,10 @@ sdc = ["constraints/idir.sdc"]
 
 [[macro]]
 name = "idir_bank"
-lef = "build/flow/idir_bank/idir_bank.lef"
-gds = "build/flow/idir_bank/final.gds"
-lib = { slow = "build/flow/idir_bank/idir_bank_slow.lib", typical = "build/flow/idir_bank/idir_bank_typical.lib", fast = "build/flow/idir_bank/idir_bank_fast.lib" }
+lef = "$partition/idir_bank.lef"
+gds = "$partition/final.gds"
+lib = { slow = "$partition/idir_bank_slow.lib", typical = "$partition/idir_bank_typical.lib", fast = "$partition/idir_bank_fast.lib" }
+report = "$partition_report"
 
 [[macro]]
 name = "fakeram_256x64"
