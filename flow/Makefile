@@ -40,6 +40,9 @@ ifeq ($(LEVEL),idir)
   export BLOCK_LIBS_slow := $(VIEW_DIR)/idir_bank_slow.lib
   export BLOCK_LIBS_fast := $(VIEW_DIR)/idir_bank_fast.lib
   export BLOCK_LIBS_typical := $(VIEW_DIR)/idir_bank_typical.lib
+  # every stage reads the partition's views through libraries.tcl or its own
+  # corner set-up, so each one runs again when they change
+  COMMON += $(BLOCK_VIEWS)
 endif
 
 # A stage runs again only when the content of one of its inputs changes. Each
