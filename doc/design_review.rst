@@ -110,7 +110,8 @@ Murphi models.
      - Orientation from the first synthesis. The expected partition is wide, with four columns of two
        macros in facing pairs, and the die is about 396 by 208 um.
      - ``signoff`` check size (first synthesis), ``scripts/check_floorplan``
-     - first synthesis 13,682 cells, so wide; floorplan check passes (1.601:1, 53.7%)
+     - first synthesis 13,682 cells, so wide; floorplan check passes (1.601:1, 53.7%); partition die
+       158.652 x 99.900 um (15,849 um2) and top die 398.412 x 207.900 um (82,830 um2) at depth 24
    * - R11
      - serious
      - The kit's macro views carry placeholder power of 2.55 mW for a ``fakeram_256x64`` and 4.97 mW for a
@@ -119,7 +120,8 @@ Murphi models.
      - Run-time copies of both macro views outside the repository, with the kit's timing and no power, named
        under ``[[macro]]``.
      - ``signoff`` check power (macro power of 12 mW a partition and 4 mW of probe queues at the top)
-     - views built without power; power check not yet run
+     - pass at the partition: 12.12 mW of macro power at full load (the locked 12 mW and 0.12 mW of the
+       views' switching); the top's run is not made yet
    * - R12
      - serious
      - With each bump fed at one point on a 50 um array shared by both rails, the top's share allows about
@@ -127,7 +129,8 @@ Murphi models.
      - Each bump is fed at the M9 strap points under its pad, and the shares are 2.0% for the top and 0.4%
        for a partition.
      - ``signoff`` check ir at both levels, summed IR script at 1.25 times full load
-     - not yet run (needs the routed design)
+     - partition passes (VDD 0.221%, VSS 0.249% against 0.4%, first routed pass); the top's run and the
+       summed drop are not made yet
    * - R13
      - minor
      - Every macro input needs 50 ps of hold at every corner, about five buffers an input and some 3,000
@@ -136,14 +139,17 @@ Murphi models.
        after that choice.
      - Placed cell count after the clock tree (``signoff`` check placement), ``signoff`` check slack for
        hold at the fast corner, flat timing script
-     - open: the first tree added 2,651 hold buffers, 1,877 on scan inputs; chains now grouped by clock gate
+     - 628 hold buffers in the routed partition (203 on scan inputs, 11 on SRAM inputs), against 2,651
+       (1,877 on scan inputs) on the first tree; hold +5.5 ps at FF after routing
    * - R14
      - minor
      - Gating whole units clocks the lookup pipeline four of eight cycles at quarter load, which may break
        the 40% budget.
      - Registers are gated by the valid bit of their pipeline stage or queue entry.
      - Power ratio script on ``+test=quarter`` and ``+test=workload``, idle check on ``+test=idle``
-     - not yet run (needs the routed design)
+     - fails at the partition: idle 30.2% and quarter load 49.4% of full load. The gates work (3,423 of
+       3,563 flops are behind one), but the part of the clock tree that runs in idle is 1.3 mW of delay
+       buffers, dummy loads and large leaf buffers for 219 sinks (run record on the early power ratios)
    * - S1
      - serious
      - An own request misses and leaves no record. A fill of the same line from another core is looked up
@@ -196,7 +202,8 @@ Murphi models.
      - The top's IR run includes every partition's full-load power with its SRAMs, each partition counted
        with its own full-load run.
      - ``signoff`` check ir at the top, summed IR script
-     - not yet run; the top counts each partition at its own run's power
+     - not yet run; the top's IR run counts each partition at its own whole run's power, and the top's
+       bumps are given as 48 feed points a rail (``scripts/bump_sources.tcl``)
 
 The remaining bench runs cover no single fault and check the block as a whole: ``+test=reset_tap`` (``trst_n``
 alone in mid-traffic, with a TAP access in the first cycle after it) and ``+test=random +seed=1``. The

@@ -77,7 +77,7 @@ the flow in ``flow/``. Overflow is that of global routing and DRC that of the de
      - +8.0 ps
      - not run
      - not run
-     - die 394.308 x 206.820 um, 12,811 cells
+     - die 398.412 x 207.900 um, 12,811 cells
      -
    * - partition, depth 24, chains grouped by clock gate
      - ``idir_bank``
@@ -97,7 +97,7 @@ the flow in ``flow/``. Overflow is that of global routing and DRC that of the de
      - +7.2 ps
      - not run
      - not run
-     - die 394.308 x 206.820 um, 12,783 cells
+     - die 398.412 x 207.900 um, 12,783 cells
      -
    * - partition, depth 24, clock tree and routing (chains not yet grouped)
      - ``idir_bank``
@@ -121,7 +121,41 @@ the flow in ``flow/``. Overflow is that of global routing and DRC that of the de
      - 3,339 hold buffers, then the buffer limit
      - `top_clock_tree.rst`_
 
+   * - partition, first full pass (earlier clock-tree and routing scripts)
+     - ``idir_bank``
+     - GDS, views, whole sign-off run
+     - +14.5 ps (sign-off, SS)
+     - 0
+     - +0.7 ps (FF)
+     - 0
+     - 0
+     - 16,791 cells, 2,914.8 um2; 760 hold buffers
+     - `partition_full_pass.rst`_, `power_ratio_early.rst`_
+   * - top on the first full pass's views, first try
+     - ``idir``
+     - detailed route, stopped by hand after an hour in the first iteration
+     - -2.5 ps at global route
+     - -2.5 ps
+     - +5.0 ps at global route
+     - 0 (23.2% usage)
+     - not reached
+     - 12,783 placed cells before the tree
+     -
+   * - partition, second full pass (committed scripts)
+     - ``idir_bank``
+     - GDS, views, whole sign-off run
+     - +2.5 ps (sign-off, SS)
+     - 0
+     - +5.5 ps (FF)
+     - 0 (18.3% usage)
+     - 0
+     - 16,393 cells, 2,905.3 um2; 628 hold buffers
+     - `partition_full_pass.rst`_
+
 .. _partition_floorplan.rst: partition_floorplan.rst
+.. _partition_full_pass.rst: partition_full_pass.rst
+.. _power_ratio_early.rst: power_ratio_early.rst
+.. _four_state_reset.rst: four_state_reset.rst
 .. _scan_enable_repair.rst: scan_enable_repair.rst
 .. _pdn_strap_phase.rst: pdn_strap_phase.rst
 .. _queue_depth.rst: queue_depth.rst
@@ -130,7 +164,12 @@ the flow in ``flow/``. Overflow is that of global routing and DRC that of the de
 .. _partition_route.rst: partition_route.rst
 .. _partition_routed_signoff.rst: partition_routed_signoff.rst
 
-Layout pictures: ``idir_bank_placed.png`` and ``idir_placed.png`` (placement, depth 24).
+Layout pictures: ``idir_bank_placed.png`` and ``idir_placed.png`` (placement, depth 24), and
+``idir_bank_routed.png`` (the partition's second full pass). The top's outline in the two depth-24 placement
+rows was first given as 394.308 x 206.820 um. The floorplan rule on the depth-24 partition (158.652 x
+99.900 um) gives 398.412 x 207.900 um, a spine of 81.108 um and a channel of 8.100 um, as the floorplan log
+of the later runs shows. The unknown control outputs of the netlist four-state run are traced in
+`four_state_reset.rst`_.
 Function, coverage and mutant runs are in `function.rst`_.
 
 .. _function.rst: function.rst

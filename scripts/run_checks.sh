@@ -26,7 +26,7 @@ check power_ratio scripts/power_ratio.py --run
 check idle_check scripts/idle_check.py
 check channel_widths openroad -no_init -exit scripts/channel_widths.tcl
 check summed_ir scripts/summed_ir.py
-check four_state scripts/four_state.py
+check four_state scripts/four_state.py --netlist build/flow/idir/final.v build/flow/idir_bank/final.v
 check flat_timing scripts/flat_timing.sh
 
 echo "$passed passed, $failed failed"

@@ -11,7 +11,7 @@ set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-$max_layer 0.15
-global_route -congestion_iterations 50
+global_route -congestion_iterations 50 -verbose
 
 # picture, in a session started with -gui
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true

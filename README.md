@@ -8,33 +8,38 @@ four hardened partitions (`idir_bank`, one per L2 bank, 256 sets by 8 ways in ei
 macros) and a top (`idir`) with the bank arbiter, the ownership table, eight probe queues in
 `fakeregfile_32x46` macros, the neighbor's fill-bus stage, the TAP and memory BIST.
 
-![top level after placement](runs/idir_small.png)
+![partition after routing](runs/idir_bank_small.png)
 
-The design is **not signed off**. Both levels are placed on their designed floorplans. The partition
-has been routed (4 DRC markers left at the macro stacks) and its timing passes sign-off at both corners
-and modes; the top's clock tree waits for the routed partition's views, and no GDS or whole sign-off run
-exists yet ([runs](runs/README.rst)). The RTL is not frozen.
+The design is **not signed off**. `signoff` is the sign-off, and only its SIGNOFF PASS counts. The
+partition is routed to GDS with its views, and its whole sign-off run fails only on rows of
+`signoff/pending` (the standard-cell power ratios); its last run is listed in [runs](runs/README.rst).
+The top is being taken through routing on the routed partition's views; its whole sign-off run, the
+summed IR drop and the flat timing of the die have not been made. The RTL is not frozen, because the
+power ratios call for more clock gating. Figures below come from commit `2272456` and the runs named.
 
 ## Targets
 
-| target | limit | measured | run |
-|---|---|---|---|
-| lookup, request port to probe, uncontended | at most 7 cycles | 6 | bench `+test=latency` ([function](runs/function.rst)) |
-| request interval per bank, full load | at most 2.0 cycles | 2.000 | bench `+test=workload` |
-| clock, func | 1.111 ns at SS | placed WNS +1.7 ps (partition), +1.8 ps (top), estimates | [runs](runs/README.rst), placement at depth 24 |
-| placed cells, partition | about 22,000 (limit 44,000) | 14,412 | [queue depth](runs/queue_depth.rst) |
-| placed cells, top's own | about 16,000 (limit 32,000) | 12,811 | placement at depth 24 |
-| partition aspect and utilization | 1.6:1 at 53% | 1.6:1 core, 53.7% | floorplan check |
-| SLVT share | at most 32% of cells | 14.4% partition, 5.7% top (placed) | placement at depth 24 |
-| channels between partitions | at most 10 um | 9.18 to 9.45 um | `scripts/channel_widths.tcl` on the top floorplan |
-| line and branch coverage | at least 90% | 99.1% lines, 94.6% branches | `signoff run signoff/idir.toml --only coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | partition 29 and 20, top 26 and 19 | `--only mutants` ([function](runs/function.rst)) |
-| standard-cell power, idle and quarter against full | at most 15% and 40% | not measured | needs the routed design |
-| static IR drop at 1.25 times full load | at most 3% per rail | not measured | needs the routed design |
-| setup and hold, both modes, SS and FF, extracted | no negative slack | partition +9.1 ps setup, +2.9 ps hold (routed, before finish; estimate); top not routed | [routed partition](runs/partition_routed_signoff.rst) |
+| target | limit | measured | run | state |
+|---|---|---|---|---|
+| lookup, request port to probe, uncontended | at most 7 cycles | 6 | bench `+test=latency` | closed |
+| request interval per bank, full load | at most 2.0 cycles | 2.000 | bench `+test=workload` | closed |
+| setup and hold, func and shift, SS, TT and FF, extracted | no negative slack | partition setup +2.5 ps, hold +5.5 ps (estimate, typical-only SRAM views); top not routed | partition sign-off ([record](runs/partition_full_pass.rst)) | partition closed, top open |
+| partition die | at most 16,000 um2 | 15,849 um2 (158.652 x 99.900 um) | partition sign-off, goals | closed |
+| top die | at most 84,500 um2 | 82,830 um2 (398.412 x 207.900 um) by the floorplan | top floorplan | open until routed |
+| planned cells, partition | about 14,500 (ceiling 29,000) | 14,549 synthesized, 16,393 routed | partition sign-off, size | closed |
+| planned cells, top's own | about 13,000 (ceiling 26,000) | 11,679 synthesized | first synthesis | open until routed |
+| SLVT share | at most 32% of cells | 14.6% partition, 5.8% top (placed) | placement at depth 24 | open until final |
+| channels between partitions | at most 10 um | 8.100 um by the floorplan rule | top floorplan | open until routed |
+| standard-cell power, idle and quarter against full | at most 15% and 40% | partition 30.2% and 49.4% | [early power ratios](runs/power_ratio_early.rst) | open |
+| static IR drop at 1.25 times full load | at most 3% per rail | partition 0.219% VDD, 0.248% VSS at full load (limit 0.4%); top not run | partition sign-off, ir | open |
+| memory BIST in the final netlist | passes on every macro | partition: 8 of 8 (gatesim `+test=bist`) | partition sign-off, gatesim | partition closed |
+| four-state run, no unknown control output after reset | none | 0 on the synthesized netlists of both levels | [four-state record](runs/four_state_reset.rst) | closed on synthesis |
+| scan shift through every chain | all chains | partition 8 of 8 (445 and 446 flops) | `scripts/scan_shift.py idir_bank` | partition closed |
+| line and branch coverage | at least 90% | top 99.7% lines, 99.7% branches; partition 99.4%, 99.3% | `--only coverage` ([function](runs/function.rst)) | closed |
+| mutants caught | 85% of all, 70% of control | top 28 of 30 and 19 of 20, partition 29 of 30 and 20 of 20 | `--only mutants` | closed |
 
-Placement figures use ideal clocks, placement parasitics and the typical-only SRAM views, so they are
-estimates. Open items and their figures are in `signoff/pending`.
+Figures that rest on the typical-only SRAM views (timing through the macros, power and IR) are estimates.
+Open items and their figures are in `signoff/pending`.
 
 ## Using it
 
@@ -48,13 +53,15 @@ models. The ASAP7 kit and the flow's asap7 platform are used where they lie.
 | `make test` | the test command: `signoff run --only lock,design,bench,mutants` at both levels, the partition's flow through placement, `signoff run --early` at both levels, and the floorplan check, which must also fail on a bad setting |
 | `make model` | the two Murphi models (outside CI; `apt-get install rumur`) |
 | `make place` | both levels through placement, with the partition's abstract and timing views for the top |
+| `make layout` | both levels to GDS, the partition first and the top on its routed views, with the layout and congestion pictures |
+| `make views` | the hand-off views of each level in `build/flow/LEVEL/handoff`: GDS, LEF abstract, Liberty at SS, TT and FF (one session a corner), the final netlist, the SPEF of the one extraction corner, and the SDC of each mode with the port delays resolved on the built tree |
+| `make signoff` | `make layout`, the whole sign-off run of each level and the project's own checks; it runs every part and fails if any part fails |
 | `make -C flow check LEVEL=idir_bank` | the floorplan and scan targets on the placed partition |
 
-`make test` passed on a clean clone in about 14 minutes of this machine (7 steps passed, 0 failed). Its
-early sign-off runs also catch unconstrained endpoints and constraints that match nothing, the placement
-stage stops on an illegal placement (`check_placement`), and the grid stage stops on a dropped via or a
-supply that does not reach every instance (`check_power_grid`). Build results go to `build/`, which is
-never committed. Documents: `doc/specification.rst` (the
+Each flow stage saves its database and runs again only when the content of one of its inputs changes.
+Build results go to `build/`, which is never committed. Documents: `doc/specification.rst` (the
 specification, with floorplan, clocking, power and test), `doc/interface.rst` (ports, registers and
-request outcomes), `doc/design_review.rst` (review findings and the test or run that covers each),
-`murphi/README.rst`, `scripts/README.rst` (the project's own checks) and `runs/` (run table and records).
+request outcomes), `doc/integration.rst` (placing the block in the cluster), `doc/pin_order/` (pin
+orders, generated by `scripts/pin_order.tcl`), `doc/design_review.rst` (review findings and the test or
+run that covers each), `murphi/README.rst`, `scripts/README.rst` (the project's own checks) and `runs/`
+(run table and records).
