@@ -99,3 +99,41 @@ checks. Figures, all estimates because the SRAM views are typical only:
      - error, no row in ``runs/signoff.csv`` yet
 
 The power ratios of that run are in the record on the early power ratios.
+
+Whole sign-off run of the second pass
+-------------------------------------
+
+With the rows of the first routing taken out of ``signoff/pending`` (nothing failed under them), the
+second pass's ``final.odb`` was signed off whole and recorded::
+
+    signoff run signoff/idir_bank.toml -j 4 --record
+    SIGNOFF PASS idir_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func, SS / TT / FF
+     - +2.5 / +121.7 / +170.1 ps
+   * - hold slack, func and shift, SS / TT / FF
+     - +7.8 / +8.5 / +5.5 ps
+   * - mean clock arrival, SS / TT / FF
+     - 288.5 / 215.8 / 176.2 ps
+   * - clock slew at TT, worst pin
+     - 52.6 ps (at most 60)
+   * - port registers against the mean arrival, SS
+     - within 15.2 ps (at most 55.6)
+   * - static IR drop, VDD / VSS
+     - 0.219% / 0.248% (at most 0.4%)
+   * - power at TT, full load
+     - 17.07 mW, of which 12.12 mW macros
+   * - gatesim
+     - 24 of 24, BIST passes on all eight macros
+   * - mutants, coverage
+     - 29 of 30 and 20 of 20; 99.4% lines, 99.3% branches
+
+Timing, power and IR are estimates, because the SRAM views are typical only. The pictures of the drop
+(``ir_idir_bank_VDD.png``, ``ir_idir_bank_VSS.png``, from ``scripts/ir_map.py``) show the worst pins at
+clock buffers between the logic and the tag macros. The standard-cell power ratios are not a check of
+``signoff`` and stay open in ``signoff/pending``.

@@ -11,8 +11,9 @@ macros) and a top (`idir`) with the bank arbiter, the ownership table, eight pro
 ![partition after routing](runs/idir_bank_small.png)
 
 The design is **not signed off**. `signoff` is the sign-off, and only its SIGNOFF PASS counts. The
-partition is routed to GDS with its views, and its whole sign-off run fails only on rows of
-`signoff/pending` (the standard-cell power ratios); its last run is listed in [runs](runs/README.rst).
+partition is routed to GDS with its views, and its whole sign-off run gives SIGNOFF PASS (28 checks); its
+standard-cell power ratios, which `signoff` does not judge, miss their targets and stand in
+`signoff/pending` ([record](runs/partition_full_pass.rst)).
 The top is being taken through routing on the routed partition's views; its whole sign-off run, the
 summed IR drop and the flat timing of the die have not been made. The RTL is not frozen, because the
 power ratios call for more clock gating. Figures below come from commit `2272456` and the runs named.
