@@ -49,7 +49,9 @@ and the same at every load. Standard-cell power is the total less the macros.
      - 0.041
      - 30.2%
 
-Both ratios are over the specification's targets (quarter load at most 40%, idle at most 15%).
+Both ratios are over the specification's targets (quarter load at most 40%, idle at most 15%). The
+partition's second full pass, with the same tree, gave standard-cell power of 4.958, 2.452 and 1.501 mW
+(49.5% and 30.3%; ``signoff run --only power`` on each load, in ``build/checks/power_ratio``).
 
 Cause
 -----

@@ -1,0 +1,77 @@
+Top back end on the routed partition's views
+=============================================
+
+The top was placed, given its clock tree and routed on the views of the partition's second full pass
+(``idir_bank.lef`` and Liberty at SS, TT and FF, each written in a session of its own), with
+``make -C flow finish LEVEL=idir NUM_CORES=10``.
+
+Partition clock pins
+--------------------
+
+The partitions' clock pins are taken off the tree before it is built, so that the builder does not pad the
+whole tree to the partitions' insertion delay. After the tree they are fed by one ``BUFx24`` at the centre
+of the four pins, driven over two ``BUFx16f`` from the clock port. Source buffers (``BUFx12f``) then go in
+ahead of the top's own tree, one at a time, until the partitions' registers (pin arrival plus
+``max_clock_tree_path`` of the view) arrive no earlier than the top's registers at SS::
+
+    cts: slow, partition registers 1.6 ps after the top's mean, 10 source buffers
+    cts: fast, partition registers 37.7 ps after the top's mean, 10 source buffers
+    cts: slow mean arrival 488.9 ps, port registers within 44.8 ps of it
+    cts: fast mean arrival 310.4 ps, port registers within 38.2 ps of it
+
+The probe-queue register files sit on the top's own tree with its clock gates and registers, and the tree
+builder placed 35 delay buffers to balance them. At FF the partitions' registers are 37.7 ps later than
+the top's, because the partitions' own trees shrink less from SS to FF than the top's deeper tree with its
+source buffers. The first try with the partition pins left on the tree (earlier record on the top's clock
+tree) had 1.2 ns of latency and failed.
+
+Repair and global route
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup (func, SS)
+     - hold
+     - cells added
+   * - tree, before repair
+     - -177.9 ps
+     - -57.1 ps
+     - 306 input and 1,028 output port buffers, 35 delay buffers
+   * - tree, after repair
+     - -15.6 ps
+     - +4.9 ps
+     - 559 buffers on 241 nets (slew and capacitance), 798 hold buffers
+   * - global route, before repair
+     - -44.9 ps
+     - -19.3 ps
+     -
+   * - global route, after repair
+     - -30.0 ps
+     - +8.0 ps
+     - 25 buffers on 13 nets, 166 hold buffers
+
+Global routing had no overflow, at 21.3% of the resources (M3 31.0%, M5 30.3%, M7 17.6%). The worst
+path after repair is the same in every try, a request from the south edge into a north partition::
+
+    444.0  988.1 v input external delay
+     19.0 1012.8 v input5227/Y (BUFx12f_ASAP7_75t_SL)
+     13.8 1026.6 ^ _12803_/Y (NAND2x2_ASAP7_75t_SL)
+     31.2 1057.8 ^ _12804_/Y (AND3x4_ASAP7_75t_SL)
+     28.7 1086.5 ^ wire6401/Y (BUFx12f_ASAP7_75t_SL)
+     71.3 1157.8 ^ u_bank3/req_valid (idir_bank)        214.4 ps slew at the pin
+           1127.8   data required time
+            -30.0   slack (VIOLATED)
+
+The bank ports arrive 444 ps after the top's mean clock, and the partition's view asks for ``req_valid``
+152.7 ps before its clock pin, which the feed reaches 202.5 ps into the cycle. That leaves the spine about
+140 ps to carry a request from the south edge to the pins of ``u_bank3``, some 140 um further north. The
+gating of ``req_valid`` sits by the port, and the last wire runs unbuffered with 214 ps of slew, which the
+320 ps transition bound of the repair allows. The next fixes to try are a tighter transition bound on the
+nets into the partitions, so that repair splits the wire, and a higher layer for them.
+
+Detailed routing
+----------------
+
+The detailed router started with 9,362 violations after its first iteration (10 threads).
