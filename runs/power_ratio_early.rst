@@ -129,11 +129,71 @@ the padding but leaves 350 ps of skew between gated and ungated flops, which rep
 could not be measured on these trees, because sign-off's power check needs a routed database
 (``extraction found no routed net``).
 
+Estimated idle power of other trees
+-----------------------------------
+
+To judge trees before routing, idle clock power was estimated in OpenSTA on the tree stage's database:
+TT Liberty, placement parasitics, every data input and every clock gate's ``GCLK`` at activity 0, the
+clock toggling every cycle. Without the zero on ``GCLK`` OpenSTA runs every gated tree at the full clock
+rate (4.646 mW of clock power). On the routed partition's tree the estimate gave 1.299 mW of clock power
+against sign-off's 1.291 mW, and 1.473 mW of standard-cell power against 1.502 mW. The ratios assume that
+only the always-running tree changes and that it costs the same at every load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - idle estimate (mW)
+     - idle / quarter, projected
+     - setup / hold after the stage (ps)
+     - hold buffers
+     - port registers off the mean (ps)
+   * - routed tree
+     - 1.473
+     - 30.3% / 49.5% (measured)
+     - -4.8 / +5.4
+     - 574
+     - 14.7
+   * - root ``BUFx12f``, ``BUFx4f`` to ``BUFx8``, no dummy loads
+     - 1.020
+     - 23.3% / 44.4%
+     - +10.2 / +6.6
+     - 351
+     - 16.7
+   * - root ``BUFx6f``, the same list, no dummy loads
+     - 0.817
+     - 19.6% / 41.7%
+     - +10.0 / +6.7
+     - 371
+     - 28.6
+   * - root ``BUFx4f``, the same list, no dummy loads
+     - 0.767
+     - 18.7% / 41.1%
+     - -3.5 / +6.9
+     - 548
+     - 39.5
+   * - ``-no_insertion_delay``
+     - 0.690
+     - 17.2% / 40.0%
+     - -29.5 / -62.2
+     - 72
+     - 116.3
+
+Every delay buffer takes the root buffer's cell, so the root buffer is the main lever.
+``-delay_buffer_derate 0.5`` and ``-balance_levels`` gave the same tree as without them. Only 11 to 14 of
+the 42 to 54 delay buffers feed ungated flops alone. The rest line the clock gates and SRAMs up with three
+late gated branches (the two gates of ``u_presence_rmw`` and the tag write gate of ``u_tag_lookup``), which
+are late above their gates, not below them. A script that moved the padding below the gates did not
+converge. No tree alone reaches the targets. In the ``BUFx6f`` tree the always-running cells that serve
+only the 140 ungated flops draw 0.206 mW and those flops' clock pins 0.144 mW, so gating them, if they
+were idle at every load, would bring the projection to about 12.5% idle and 36.6% quarter load. None of
+these trees was routed or signed off.
+
 What follows
 ------------
 
-The padding exists because 140 flops have no clock gate while the rest are behind gates with a subtree of
-their own. The fix is in the RTL and the tree together: the remaining flops of the pending table, the
-request queue, the tag lookup and the BIST get clock gates, so that every register sink of the tree is a gate
-and nothing needs padding, and the tree is built from the smaller buffers without dummy loads. The change
-was not made in this pass, and the RTL is not frozen until it is measured.
+The padding lines the clock gates up with the three late gated branches, and the 140 ungated flops and
+their share of the tree run at every load. The fix is in the tree and the RTL together: a ``BUFx6f`` root
+and small buffers without dummy loads, earlier taps for the three late branches, and clock gates for the
+remaining flops of the pending table, the request queue, the tag lookup and the BIST. The change was not
+made in this pass, and the RTL is not frozen until it is measured.
