@@ -141,6 +141,16 @@ the flow in ``flow/``. Overflow is that of global routing and DRC that of the de
      - not reached
      - 12,783 placed cells before the tree
      -
+   * - top on the second full pass's views
+     - ``idir``
+     - detailed route, then the ECO stage
+     - -6.3 ps (routed, extracted)
+     - 
+     - +4.9 ps (routed, extracted)
+     - 0 (21.3% usage)
+     - 2 (pin spacing at the die edge)
+     - 306 input and 1,028 output port buffers, 964 hold buffers by the route stage
+     - `top_back_end.rst`_
    * - partition, second full pass (committed scripts)
      - ``idir_bank``
      - GDS, views, whole sign-off run
@@ -155,6 +165,7 @@ the flow in ``flow/``. Overflow is that of global routing and DRC that of the de
 .. _partition_floorplan.rst: partition_floorplan.rst
 .. _partition_full_pass.rst: partition_full_pass.rst
 .. _power_ratio_early.rst: power_ratio_early.rst
+.. _top_back_end.rst: top_back_end.rst
 .. _four_state_reset.rst: four_state_reset.rst
 .. _scan_enable_repair.rst: scan_enable_repair.rst
 .. _pdn_strap_phase.rst: pdn_strap_phase.rst

@@ -74,4 +74,27 @@ nets into the partitions, so that repair splits the wire, and a higher layer for
 Detailed routing
 ----------------
 
-The detailed router started with 9,362 violations after its first iteration (10 threads).
+The detailed router (10 threads, 20 iterations at most) took about two hours, with 17 to 20 GB of
+memory::
+
+    [INFO DRT-0199]   Number of violations = 9362.     (0th iteration, 20:29)
+    [INFO DRT-0199]   Number of violations = 1504.     (1st, 27:19)
+    [INFO DRT-0199]   Number of violations = 1019.     (2nd, 21:40)
+    [INFO DRT-0199]   Number of violations = 58.       (3rd, 13:56)
+    [INFO DRT-0199]   Number of violations = 2.        (from the 11th to the 20th)
+    [INFO ANT-0002] Found 0 net violations.
+
+Two markers were left, both between neighbouring pins at the die edge::
+
+    violation type: Metal Spacing
+        srcs: net:clk net:rst_n
+        bbox = (158.6880, 0.0000) - (158.7200, 0.1710) on Layer M7
+    violation type: Metal Spacing
+        srcs: net:tck net:tms
+        bbox = (0.0000, 102.5600) - (0.2270, 102.5920) on Layer M6
+
+The pin placer set ``clk`` and ``rst_n`` on neighbouring M7 tracks at the spine's west end, and ``tck``
+and ``tms`` on neighbouring M6 tracks, and the wires that leave them meet at the edge. The pins need one
+free track between them, which the floorplan stage's pin placement does not yet ask for. On the extracted
+parasitics the routed top read setup -6.3 ps and hold +4.9 ps, so the ECO stage repaired one endpoint and
+started a detailed route of its own.
