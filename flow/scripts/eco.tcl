@@ -111,13 +111,25 @@ global_route -end_incremental -congestion_report_file $build/5_eco_congestion.rp
 
 # A pin that the router finds without access point stops it (DRT-1231),
 # also on nets that the repair did not touch. That net loses its wires and
-# gets new guides, and the router starts again.
+# gets new guides, and the router starts again. The error reaches Tcl as its
+# code alone, so the router's output is captured to find the pin, and is
+# logged with the handled error marked as retried.
 set attempts 0
-while {[catch {detailed_route -output_drc $build/5_eco_drc.rpt -output_maze $build/5_eco_maze.log \
-                 -droute_end_iter 20 -verbose 1} message]} {
-  if {![regexp {Pin (\S+)/([^/\s]+) does not have access point} $message -> inst_name pin_name] || [incr attempts] > 3} {
+while 1 {
+  utl::redirectStringBegin
+  set failed [catch {detailed_route -output_drc $build/5_eco_drc.rpt -output_maze $build/5_eco_maze.log \
+                       -droute_end_iter 20 -verbose 1} message]
+  set output [utl::redirectStringEnd]
+  if {!$failed} {
+    puts $output
+    break
+  }
+  if {![regexp {Pin (\S+)/([^/\s]+) does not have access point} $output -> inst_name pin_name] || [incr attempts] > 3} {
+    puts $output
     error $message
   }
+  regsub -all -line {^\[ERROR (DRT-1231)\]} $output {[retried \1]} output
+  puts $output
   set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
   puts "eco: no access to $inst_name/$pin_name, routing [$net getName] again"
   global_route -start_incremental
