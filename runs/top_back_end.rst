@@ -98,3 +98,12 @@ and ``tms`` on neighbouring M6 tracks, and the wires that leave them meet at the
 free track between them, which the floorplan stage's pin placement does not yet ask for. On the extracted
 parasitics the routed top read setup -6.3 ps and hold +4.9 ps, so the ECO stage repaired one endpoint and
 started a detailed route of its own.
+
+The ECO stage's detailed route stopped 23 seconds into its first iteration::
+
+    [ERROR DRT-1231] Pin u_ownership_table.g_entry\[21\].entry_id\[4\]$_DFF_P_/D does not have access point
+
+The stage retries such a pin after rerouting its net, but the error reaches Tcl as its code alone
+(``DRT-1231``), so the pin was never found and the stage failed. The router's output is now captured and
+searched for the pin, and the ECO stage was run again.
+
