@@ -14,9 +14,11 @@ The design is **not signed off**. `signoff` is the sign-off, and only its SIGNOF
 partition is routed to GDS with its views, and its whole sign-off run gives SIGNOFF PASS (28 checks); its
 standard-cell power ratios, which `signoff` does not judge, miss their targets and stand in
 `signoff/pending` ([record](runs/partition_full_pass.rst)).
-The top is being taken through routing on the routed partition's views; its whole sign-off run, the
-summed IR drop and the flat timing of the die have not been made. The RTL is not frozen, because the
-power ratios call for more clock gating. Figures below come from commit `2272456` and the runs named.
+The top is routed on the partition's views with two pin-spacing markers at the die edge and -6.3 ps of
+setup on extracted parasitics ([record](runs/top_back_end.rst)); its ECO stage, GDS, whole sign-off run,
+the summed IR drop and the flat timing of the die have not been made. The RTL is not frozen, because the
+power ratios call for more clock gating. Figures below come from commit `2272456` (flow and RTL) and the
+runs named.
 
 ## Targets
 
@@ -24,7 +26,7 @@ power ratios call for more clock gating. Figures below come from commit `2272456
 |---|---|---|---|---|
 | lookup, request port to probe, uncontended | at most 7 cycles | 6 | bench `+test=latency` | closed |
 | request interval per bank, full load | at most 2.0 cycles | 2.000 | bench `+test=workload` | closed |
-| setup and hold, func and shift, SS, TT and FF, extracted | no negative slack | partition setup +2.5 ps, hold +5.5 ps (estimate, typical-only SRAM views); top not routed | partition sign-off ([record](runs/partition_full_pass.rst)) | partition closed, top open |
+| setup and hold, func and shift, SS, TT and FF, extracted | no negative slack | partition setup +2.5 ps, hold +5.5 ps (estimate, typical-only SRAM views); top routed -6.3 ps and +4.9 ps in the flow, not signed off | partition sign-off ([record](runs/partition_full_pass.rst)) | partition closed, top open |
 | partition die | at most 16,000 um2 | 15,849 um2 (158.652 x 99.900 um) | partition sign-off, goals | closed |
 | top die | at most 84,500 um2 | 82,830 um2 (398.412 x 207.900 um) by the floorplan | top floorplan | open until routed |
 | planned cells, partition | about 14,500 (ceiling 29,000) | 14,549 synthesized, 16,393 routed | partition sign-off, size | closed |
