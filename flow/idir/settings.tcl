@@ -12,6 +12,17 @@ set max_layer M7
 # placement
 set place_density 0.60
 
+# clock tree
+set tree_root BUFx24_ASAP7_75t_L
+set tree_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set tree_dummy_loads 1
+
+# repair
+# A request crosses 150 um of spine into a north partition in about 170 ps.
+# At the libraries' 320 ps bound its last wire was left unbuffered with 214 ps
+# of slew at the partition pin, so the top's wires get a tighter bound.
+set max_transition 160
+
 # scan
 set scan_chains 8
 set scan_first_port 32

@@ -49,9 +49,11 @@ foreach inst [$block getInsts] {
 # inside the registers' arrival range, so their 50 ps hold needs buffers on a
 # few inputs only.
 repair_clock_inverters
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
-  -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets
+set tree_options [list -root_buf $tree_root -buf_list $tree_buffers -sink_clustering_enable -repair_clock_nets]
+if {!$tree_dummy_loads} {
+  lappend tree_options -dont_use_dummy_load
+}
+clock_tree_synthesis {*}$tree_options
 
 # The partition pins go back on the clock port's net before the timer reads
 # the netlist again, and the feed is then built with the resizer's buffers.
@@ -161,10 +163,10 @@ puts "cts: before repair, setup [format %.1f [func_setup_slack]] ps, hold [forma
 # timing repair at both corners
 # The partitions' views give their input pins no transition limit, so a
 # wire into them is left unbuffered (431 ps at u_bank3/req_valid) unless the
-# flow bounds every pin at the cell libraries' 320 ps. Slew and capacitance
-# keep a fifth in reserve, because extracted wires load the drivers more than
-# the estimates at this stage.
-set_max_transition 320 [current_design]
+# flow bounds every pin. The level's bound is in its settings. Slew and
+# capacitance keep a fifth in reserve, because extracted wires load the
+# drivers more than the estimates at this stage.
+set_max_transition $max_transition [current_design]
 repair_design -slew_margin 20 -cap_margin 20
 estimate_parasitics -placement
 set_case_analysis 0 [get_ports scan_en]

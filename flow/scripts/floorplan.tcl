@@ -227,10 +227,12 @@ foreach {span patterns} $groups {
   set_io_pin_constraint -pin_names $names -group -order \
     -region $edge:[format %.3f [expr {$low * $length}]]-[format %.3f [expr {$high * $length}]]
 }
+# Neighbouring pins on one layer keep a free track between them, because
+# wires that leave pins on adjacent tracks meet at the die edge.
 if {$level eq "idir_bank"} {
   place_pins -hor_layers $pin_layer -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 } else {
-  place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks
+  place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
 }
 
 # rows and taps

@@ -49,7 +49,7 @@ estimate_parasitics -global_routing
 puts "route: global route, setup [format %.1f [func_setup_slack]] ps, hold [format %.1f [worst_slack -min]] ps"
 
 # repair on global-route parasitics
-set_max_transition 320 [current_design]
+set_max_transition $max_transition [current_design]
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
