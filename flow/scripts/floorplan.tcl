@@ -187,15 +187,20 @@ if {$level eq "idir_bank"} {
   # ports
   # Bank ports, the fill bus input, clock and reset enter on the south edge of
   # the spine, core ports and the fill bus output leave on its north edge, and
-  # test pins use the west edge between the two west partitions.
+  # test pins use the west edge between the two west partitions. With a free
+  # track between pins, one layer holds 845 pins across the spine and 84 in
+  # the channel, so the fill bus and the scan outputs are groups of their own.
   set spine_low [expr {$bank_width / $die_width}]
   set spine_high [expr {1 - $spine_low}]
   set channel_low [expr {$bank_height / $die_height}]
   set channel_high [expr {1 - $channel_low}]
   set groups [list \
-    [list bottom $spine_low $spine_high] {clk rst_n bank_* fill_in_*} \
-    [list top $spine_low $spine_high] {core_* fill_out_*} \
-    [list left $channel_low $channel_high] {tck tms tdi tdo trst_n scan_en scan_in* scan_out*}]
+    [list bottom $spine_low $spine_high] {clk rst_n bank_*} \
+    [list bottom $spine_low $spine_high] {fill_in_*} \
+    [list top $spine_low $spine_high] {core_*} \
+    [list top $spine_low $spine_high] {fill_out_*} \
+    [list left $channel_low $channel_high] {tck tms tdi tdo trst_n scan_en scan_in*} \
+    [list left $channel_low $channel_high] {scan_out*}]
 }
 
 # fix macros
