@@ -32,10 +32,13 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # port budgets
-set request_in 600
-set request_out 600
+# Requests and probes cross up to 190 um of the top's spine, so the top takes
+# the larger share of those cycles (specification, Port budgets between the
+# levels).
+set request_in 750
+set request_out 800
 set probe_in 700
-set probe_out 750
+set probe_out 850
 set control_in 400
 set status_out 500
 set scan_in_delay 333

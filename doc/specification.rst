@@ -201,7 +201,9 @@ Units
    * - request queue
      - ``idir_request_queue``
      - FIFO of ``REQUEST_QUEUE_DEPTH`` requests with a bypass register. Issues the head only on the issue
-       phase and only when the probe buffer and, for an own request, the pending table have room.
+       phase and only when the probe buffer and, for an own request, the pending table have room. Requests
+       taken and requests popped are counted apart, so ``req_valid`` reaches only clock gate enables and
+       the head valid bit, and request data goes straight to the entries.
    * - tag compare and victim select
      - ``idir_tag_lookup``
      - Reads the four tag macros, compares eight ways, decides hit, victim, recovery or replay, and writes
@@ -215,7 +217,8 @@ Units
      - Own rounds in flight, searched by set at issue, written by own lookups, cleared by ``release_*``.
    * - probe issue
      - ``idir_probe_issue``
-     - Probe messages in a skid buffer of at least three entries under ``probe_ready``.
+     - Probe messages in a skid buffer of at least three entries under ``probe_ready``. Messages pushed and
+       popped are counted apart, so ``probe_ready`` reaches only clock gate enables.
    * - memory BIST
      - ``idir_bank_bist``
      - March C- on the eight macros at speed and the initialization sweep (``idir_march``).
@@ -560,6 +563,192 @@ Clocking
 stage or queue entry they belong to, through ``idir_clock_gate`` around the ASAP7 ICG with its test enable
 on ``scan_en``. Gating a whole unit by its activity would clock the lookup pipeline half the time at quarter
 load, so no unit-wide gate is used. In idle no gate opens and no macro is enabled.
+
+A gate's enable is true in every cycle in which one of its registers can change, so gating changes no value
+at a port. A register with a synchronous reset has the reset in its gate's enable, and a register whose gate
+opens more often than its own load condition keeps that condition as a hold. The partition's gates outside
+the request queue and the skid buffer are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 36 28
+
+   * - unit
+     - gate
+     - registers
+     - enable
+   * - tag compare
+     - ``u_valid_gate``
+     - ``compare_valid``, ``result_valid``, ``tag_write``
+     - reset, ``issue`` or ``busy``
+   * - tag compare
+     - ``u_issue_gate``
+     - ``forward_ways``, ``enabled_ways``
+     - ``issue``
+   * - tag compare
+     - ``u_result_gate``
+     - result registers
+     - ``compare_valid``
+   * - tag compare
+     - ``u_write_address_gate``
+     - ``write_pair``, ``tag_write_set``
+     - ``result_valid`` and a tag write
+   * - tag compare
+     - ``u_write_even_gate``, ``u_write_odd_gate``
+     - even and odd way of the tag write word
+     - ``result_valid`` and a tag write
+   * - presence RMW
+     - ``u_valid_gate``
+     - ``check_valid``, ``presence_write``
+     - reset, ``result_valid`` or ``busy``
+   * - presence RMW
+     - ``u_check_address_gate``
+     - ``check_addr``, ``check_victim_tag``, ``check_presence``
+     - ``result_valid``
+   * - presence RMW
+     - ``u_check_request_gate``
+     - ``check_recover``, ``check_op``, ``check_hit``, ``check_way``, ``check_core``, ``check_struct``,
+       ``check_victim_valid``
+     - ``result_valid``
+   * - presence RMW
+     - ``u_check_message_gate``
+     - ``check_id``, ``check_slot``
+     - ``result_valid``
+   * - presence RMW
+     - ``u_check_word_gate``
+     - ``check_pending``, ``check_holders``, ``check_uncorrectable``, ``check_forward``, ``check_partner``
+     - ``result_valid``
+   * - presence RMW
+     - ``u_write_address_gate``
+     - ``write_way``, ``presence_write_set``
+     - ``check_valid`` and ``check_presence``
+   * - presence RMW
+     - ``u_write_even_gate``, ``u_write_odd_gate``
+     - even and odd way of the presence write word
+     - ``check_valid`` and ``check_presence``
+   * - pending table
+     - ``u_search_gate``
+     - ``pending_ways``, ``pending_line``, ``pending_slot``
+     - ``search``
+   * - pending table
+     - ``u_valid_gate``
+     - ``slot_valid`` (40 bits)
+     - reset, ``own_lookup`` or ``release_valid``
+   * - pending table
+     - ``g_slot[i].u_gate``
+     - set, way, hit and tag of slot i
+     - ``own_lookup`` into slot i
+   * - partition
+     - ``u_config_gate``
+     - ``ecc_enable``, ``inject_armed``, ``inject_presence``, ``inject_double``, ``inject_first``,
+       ``inject_second``
+     - reset, ``cfg_inject_valid``, the write that takes the injection, or ``cfg_ecc_enable`` unequal to
+       ``ecc_enable``
+   * - memory BIST
+     - ``u_bist.u_gate``
+     - ``sweep_request``, ``checking`` and every register of ``u_march``
+     - reset, ``bist_start``, ``sweep_request``, the March running or ``checking``
+
+The slot valid gate opens on ``own_lookup`` rather than ``allocate``, because ``allocate`` is known only at
+the end of the tag compare. ``cfg_ecc_enable`` comes with no load strobe, so the configuration gate also
+opens while the port differs from its register. The BIST gate stays open for one cycle after the March
+stops, because its last read is checked then (``checking`` repeats the March's own check flag for that).
+The reset register ``reset_n`` is not gated, so that a reset acts whatever state the gates are in.
+
+The check and write registers of the presence read-modify-write and the tag write registers have one gate
+for each group that is placed together, all with the same enable. The address fields sit on the request
+side near the ports, the request fields between the tag columns, the message fields at the probe port, the
+corrected word and the presence write word beside the presence columns, and the tag write word beside the
+tag columns. A single gate over such a spread group makes a long branch that arrives late, and every other
+branch of the tree is then padded to it.
+
+The control registers of the request queue (request and pop counts, write position, read pointer, head
+valid bit and ``req_ready``) and of the skid buffer (message counts and entry 0's valid bit) are gated by
+their own events: a request or message taken, a pop, reset, or a change of ``req_ready`` when the sweep ends
+or the queue leaves full. Of the two units, only the issue phase toggle runs on the free clock, because it
+carries the issue parity from reset, and stopping it in idle would move the next lookup by a cycle.
+
+The top's own registers are gated in the same way. All but six of its ``clk`` flops sit behind the gates
+below, and in idle every one of them is closed. The ``tck`` fail gate is the exception after a BIST run,
+because it stays open while done is held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 36 28
+
+   * - unit
+     - gate
+     - registers
+     - enable
+   * - configuration decoder
+     - ``u_register_gate``
+     - every configuration register
+     - reset, an accepted config packet, or ``inject_valid`` nonzero
+   * - bank arbiter
+     - ``u_priority_gate``
+     - ``priority_mask``
+     - reset or ``allocate``
+   * - ownership table
+     - ``u_allocation_gate``
+     - ``entry_free``, ``free_entry``, ``link_valid``, ``link_entry``, ``link_bank``, ``link_set``
+     - reset, ``allocate``, ``link_valid``, or ``entry_free`` or ``free_entry`` unequal to the free search
+   * - ownership table
+     - ``u_release_gate``
+     - ``valid``, ``releasing``, ``releasing_onehot``, ``release_priority``
+     - reset, ``allocate``, ``releasing`` or an eligible entry
+   * - ownership table
+     - ``u_ack_gate``
+     - ``ack_valid_port``, ``ack_entry_port``
+     - reset, ``ack_valid`` or ``ack_valid_port`` nonzero
+   * - ownership table
+     - ``g_entry[i].u_entry_gate``
+     - kind, bank, set, id and slot of entry i
+     - allocation of entry i
+   * - ownership table
+     - ``g_entry[i].u_state_gate``
+     - ``mask``, ``has_predecessor``, ``has_successor`` and ``successor`` of entry i
+     - allocation of entry i, an ack to it, a link to or from it, or the release of its predecessor
+   * - ownership table
+     - ``g_grant[b].u_grant_gate``
+     - ``grant_valid``, ``release_valid``, ``grant_id`` and ``release_slot`` of bank b
+     - reset, a grant load for bank b, or its ``grant_valid``
+   * - probe queue
+     - ``u_control_gate``
+     - ``head``, ``tail``, ``queue_empty``, ``read_pending``, ``credit_return``, ``outstanding``,
+       ``probe_valid``
+     - reset, ``write``, ``pop``, ``read_pending``, ``probe_valid``, ``credit``, ``credit_return``, or
+       ``outstanding`` nonzero while the directory ready is low
+   * - probe queue
+     - ``u_port_gate``
+     - ``probe_data``
+     - ``port_load``
+   * - BIST control
+     - ``u_sequence_gate``
+     - ``start_seen``, the sequence registers, ``fail`` and every register of ``u_march``
+     - reset, a state other than idle, or ``start_synced`` unequal to ``start_seen``
+   * - fill stage
+     - ``u_data_gate``
+     - ``fill_out_data``
+     - ``fill_in_valid``
+   * - TAP, on ``tck``
+     - ``u_shift_gate``
+     - ``instruction_shift``, ``data_shift``
+     - Capture-IR, Shift-IR, Capture-DR or Shift-DR
+   * - BIST control, on ``tck``
+     - ``u_fail_gate``
+     - ``bist_fail_tck``
+     - TAP reset or ``bist_done_tck``
+
+The link registers share the allocation gate because they are read only in the cycle after an allocation.
+The probe-queue March has no gate of its own. It has settled by the time it reports done, which is before
+the sequence returns to idle.
+
+Six ``clk`` flops stay on the free-running clock. The two stages of the ``rst_n`` synchronizer and the two of
+the BIST start synchronizer must sample every edge. The directory ready register and ``fill_out_valid`` are
+single flops, and a gate of their own would load the clock tree as much as the flop does. ``tck`` can keep
+running while the directory is idle, with the TAP in Run-Test/Idle, which is why the TAP's shift registers
+and the ``tck`` copy of the fail bits are gated. The controller state, the instruction, the start level,
+``tdo`` and the synchronizer stages stay on ``tck``.
 
 Gates near the root add insertion delay to the registers behind them. The macros' clock pins and the
 registers of the same-set loop and the hit path are therefore balanced against each other by the clock tree,

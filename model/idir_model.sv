@@ -64,6 +64,17 @@ package idir_model_pkg;
     bit inject_presence;
     logic [63:0] inject_mask;
 
+    // The bench sets forward_next when the lookup after the one that takes the injection issues in the
+    // next slot. That lookup takes the written word without the flips, so they are held back here and land
+    // only if it does not write the same word itself.
+    bit forward_next;
+    bit held;
+    bit held_presence;
+    int held_set;
+    int held_pair;
+    logic [63:0] held_mask;
+    bit held_written;
+
     bit verbose;
 
     function new(int bank);
@@ -82,6 +93,8 @@ package idir_model_pkg;
       slots.delete();
       waiting.delete();
       inject_armed = 0;
+      forward_next = 0;
+      held = 0;
     endfunction
 
     function void reset_registers();
@@ -125,29 +138,74 @@ package idir_model_pkg;
       return !ecc_enable || tag_parity_good(tags[set][way]);
     endfunction
 
-    function void write_tag_pair(int set, int pair);
+    function void flip_tag_pair(int set, int pair, logic [63:0] mask);
       logic [63:0] word;
-      if (!(inject_armed && !inject_presence))
-        return;
-      word = {tags[set][2*pair+1], tags[set][2*pair]} ^ inject_mask;
+      word = {tags[set][2*pair+1], tags[set][2*pair]} ^ mask;
       tags[set][2*pair] = word[31:0];
       tags[set][2*pair+1] = word[63:32];
+    endfunction
+
+    function void flip_presence_pair(int set, int pair, logic [63:0] mask);
+      logic [63:0] word;
+      word = {flips[set][2*pair+1], flips[set][2*pair]} ^ mask;
+      flips[set][2*pair] = word[31:0];
+      flips[set][2*pair+1] = word[63:32];
+    endfunction
+
+    function bit hold_flips(int set, int pair);
+      if (!forward_next)
+        return 0;
+      held = 1;
+      held_presence = inject_presence;
+      held_set = set;
+      held_pair = pair;
+      held_mask = inject_mask;
+      held_written = 0;
+      forward_next = 0;
+      inject_armed = 0;
+      return 1;
+    endfunction
+
+    function void land_flips();
+      if (!held)
+        return;
+      if (verbose)
+        $display("model bank %0d: held flips %h land in word %0d of set %h", bank, held_mask, held_pair, held_set);
+      if (held_presence)
+        flip_presence_pair(held_set, held_pair, held_mask);
+      else
+        flip_tag_pair(held_set, held_pair, held_mask);
+      held = 0;
+    endfunction
+
+    function void mark_written(bit presence, int set, int pair);
+      if (held && held_presence == presence && held_set == set && held_pair == pair)
+        held_written = 1;
+    endfunction
+
+    function void write_tag_pair(int set, int pair);
+      mark_written(0, set, pair);
+      if (!(inject_armed && !inject_presence))
+        return;
+      if (hold_flips(set, pair))
+        return;
+      flip_tag_pair(set, pair, inject_mask);
       inject_armed = 0;
     endfunction
 
     function void write_presence(int set, int way, logic [23:0] value);
       int pair;
-      logic [63:0] word;
+      pair = way / 2;
       holders[set][way] = value;
       flips[set][way] = '0;
+      mark_written(1, set, pair);
       if (!(inject_armed && inject_presence))
         return;
-      pair = way / 2;
-      word = {flips[set][2*pair+1], flips[set][2*pair]} ^ inject_mask;
+      if (hold_flips(set, pair))
+        return;
       if (verbose)
         $display("model bank %0d: presence word %0d of set %h written with flips %h", bank, pair, set, inject_mask);
-      flips[set][2*pair] = word[31:0];
-      flips[set][2*pair+1] = word[63:32];
+      flip_presence_pair(set, pair, inject_mask);
       inject_armed = 0;
     endfunction
 
@@ -225,8 +283,28 @@ package idir_model_pkg;
       return -1;
     endfunction
 
-    // One lookup of the head request. Returns 0 when the request has to wait at the head.
+    // flips held back from the last lookup are not seen by this one if it is on the same set, and are
+    // gone if it writes the same word
     function bit lookup(request_t request);
+      bit done;
+      bit forwarded;
+      forwarded = held && held_set == int'(request.addr[7:0]);
+      if (!forwarded)
+        land_flips();
+      held_written = 0;
+      done = serve(request);
+      if (forwarded && held_written) begin
+        if (verbose)
+          $display("model bank %0d: held flips %h written over in set %h", bank, held_mask, held_set);
+        held = 0;
+      end else if (forwarded) begin
+        land_flips();
+      end
+      return done;
+    endfunction
+
+    // One lookup of the head request. Returns 0 when the request has to wait at the head.
+    function bit serve(request_t request);
       int set;
       int way;
       int victim;

@@ -150,6 +150,7 @@ module idir
   idir_config_decoder u_config_decoder (
     .clk             (clk),
     .reset           (reset),
+    .scan_en         (scan_en),
     .write_valid     (config_write),
     .write_index     (bank_req_addr[SET_BITS-1:0]),
     .write_data      (bank_req_addr[SET_BITS +: 16]),
@@ -315,6 +316,7 @@ module idir
   idir_bank_arbiter u_bank_arbiter (
     .clk              (clk),
     .reset            (reset),
+    .scan_en          (scan_en),
     .probe_valid      (bank_probe_valid),
     .probe_ready      (bank_probe_ready),
     .probe_kind       (bank_probe_kind),
@@ -544,6 +546,7 @@ module idir
   idir_tap u_tap (
     .tck              (tck),
     .trst_n           (trst_n),
+    .scan_en          (scan_en),
     .tms              (tms),
     .tdi              (tdi),
     .tdo              (tdo),
@@ -555,6 +558,7 @@ module idir
   idir_bist_control u_bist_control (
     .clk                      (clk),
     .reset                    (reset),
+    .scan_en                  (scan_en),
     .tck                      (tck),
     .trst_n                   (trst_n),
     .bist_start_level         (bist_start_level),

@@ -52,6 +52,8 @@ module idir_bank
 
   logic                         reset_n;
   logic                         ecc_enable;
+  logic                         config_load;
+  logic                         config_clk;
 
   logic                         bist_active;
   logic [2*WAY_PAIRS-1:0]       bist_enable;
@@ -135,8 +137,20 @@ module idir_bank
     reset_n <= rst_n;
   end
 
+  // configuration and error injection
+  // no load strobe comes with cfg_ecc_enable, so its own change opens the gate
+  assign config_load = !reset_n || cfg_inject_valid || tag_inject || presence_inject
+                       || cfg_ecc_enable != ecc_enable;
+
+  idir_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (config_load),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
   // the configuration is static between packets and is registered to keep the port off the compare path
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     ecc_enable <= cfg_ecc_enable;
   end
 
@@ -297,7 +311,7 @@ module idir_bank
   assign tag_inject = inject_armed && !inject_presence && tag_write;
   assign presence_inject = inject_armed && inject_presence && presence_write;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (!reset_n)
       inject_armed <= 1'b0;
     else if (cfg_inject_valid)
@@ -306,7 +320,7 @@ module idir_bank
       inject_armed <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (cfg_inject_valid) begin
       inject_presence <= cfg_inject_presence;
       inject_double <= cfg_inject_double;
@@ -416,6 +430,7 @@ module idir_bank
   idir_bank_bist u_bist (
     .clk            (clk),
     .reset          (!reset_n),
+    .scan_en        (scan_en),
     .start          (bist_start),
     .active         (bist_active),
     .init_done      (init_done),

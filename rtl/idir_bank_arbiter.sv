@@ -3,6 +3,7 @@ module idir_bank_arbiter
 (
   input  logic                           clk,
   input  logic                           reset,
+  input  logic                           scan_en,
 
   // partitions
   input  logic [BANKS-1:0]               probe_valid,
@@ -34,6 +35,7 @@ module idir_bank_arbiter
   logic [BANKS-1:0]             candidates;
   logic [BANKS-1:0]             grant;
   logic                         seen;
+  logic                         priority_clk;
 
   logic [BANKS*CORES-1:0]       bank_cores;
   logic [1:0]                   kind;
@@ -58,7 +60,14 @@ module idir_bank_arbiter
   assign probe_ready = grant;
   assign allocate = grant != '0;
 
-  always_ff @(posedge clk) begin
+  idir_clock_gate u_priority_gate (
+    .clk         (clk),
+    .enable      (reset || allocate),
+    .test_enable (scan_en),
+    .gated_clk   (priority_clk)
+  );
+
+  always_ff @(posedge priority_clk) begin
     if (reset) begin
       priority_mask <= '0;
     end else if (allocate) begin

@@ -1,6 +1,7 @@
 module idir_bank_bist (
   input  logic             clk,
   input  logic             reset,
+  input  logic             scan_en,
   input  logic             start,
   output logic             active,
   output logic             init_done,
@@ -16,10 +17,28 @@ module idir_bank_bist (
   logic enable;
   logic value;
   logic sweep_request;
+  logic checking;
+  logic bist_clk;
+
+  // clocked while in reset, starting, sweeping or marching, and for the last read check after the march
+  idir_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (reset || start || sweep_request || enable || checking),
+    .test_enable (scan_en),
+    .gated_clk   (bist_clk)
+  );
 
   // sweep in the first cycle out of reset
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bist_clk) begin
     sweep_request <= reset;
+  end
+
+  // a read is checked one cycle after it, when the march may already have stopped
+  always_ff @(posedge bist_clk) begin
+    if (reset)
+      checking <= 1'b0;
+    else
+      checking <= enable & ~ram_write;
   end
 
   idir_march #(
@@ -28,7 +47,7 @@ module idir_bank_bist (
     .ADDRESS_BITS (8),
     .SWEEP        (1'b1)
   ) u_march (
-    .clk          (clk),
+    .clk          (bist_clk),
     .reset        (reset),
     .start        (start),
     .sweep        (sweep_request),

@@ -1,6 +1,7 @@
 module idir_bist_control (
   input  logic              clk,
   input  logic              reset,
+  input  logic              scan_en,
   input  logic              tck,
   input  logic              trst_n,
   input  logic              bist_start_level,
@@ -43,6 +44,8 @@ module idir_bist_control (
   logic        queue_done;
   logic [7:0]  queue_fail;
   logic        trst_n_synced;
+  logic        sequence_clk;
+  logic        fail_tck_clk;
 
   // start level from tck
   idir_sync u_start_sync (
@@ -51,8 +54,17 @@ module idir_bist_control (
     .q   (start_synced)
   );
 
+  // sequence clock
+  // The queue march is settled once it reports done, which is before the sequence returns to idle.
+  idir_clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      (reset || state != STATE_IDLE || start_synced != start_seen),
+    .test_enable (scan_en),
+    .gated_clk   (sequence_clk)
+  );
+
   // start_seen resets to 1 so that a level held high in the tap across reset is not taken as a new start
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequence_clk) begin
     if (reset)
       start_seen <= 1'b1;
     else
@@ -67,7 +79,7 @@ module idir_bist_control (
   assign finish = state == STATE_RUN && queue_done && &bank_bist_done;
 
   // sequence
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequence_clk) begin
     if (reset) begin
       state <= STATE_IDLE;
       close_ports <= 1'b0;
@@ -109,7 +121,7 @@ module idir_bist_control (
   end
 
   // fail bits, held while done
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequence_clk) begin
     if (reset)
       fail <= '0;
     else if (finish)
@@ -123,7 +135,7 @@ module idir_bist_control (
     .ADDRESS_BITS (5),
     .SWEEP        (1'b0)
   ) u_march (
-    .clk          (clk),
+    .clk          (sequence_clk),
     .reset        (reset),
     .start        (launch),
     .sweep        (1'b0),
@@ -157,7 +169,14 @@ module idir_bist_control (
   );
 
   // fail is only copied while the synchronized done is high, and the clk side holds it from before done rises
-  always_ff @(posedge tck) begin
+  idir_clock_gate u_fail_gate (
+    .clk         (tck),
+    .enable      (!trst_n_synced || bist_done_tck),
+    .test_enable (scan_en),
+    .gated_clk   (fail_tck_clk)
+  );
+
+  always_ff @(posedge fail_tck_clk) begin
     if (!trst_n_synced)
       bist_fail_tck <= '0;
     else if (bist_done_tck)

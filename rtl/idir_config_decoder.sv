@@ -3,6 +3,7 @@ module idir_config_decoder
 (
   input  logic                          clk,
   input  logic                          reset,
+  input  logic                          scan_en,
 
   // accepted config packet from bank 0
   input  logic                          write_valid,
@@ -23,11 +24,20 @@ module idir_config_decoder
 );
 
   logic                          inject_write;
+  logic                          register_clk;
 
   assign inject_write = write_valid && write_index == REG_INJECT;
 
+  // registers move only on a packet, and once more to end an injection pulse
+  idir_clock_gate u_register_gate (
+    .clk         (clk),
+    .enable      (reset || write_valid || inject_valid != '0),
+    .test_enable (scan_en),
+    .gated_clk   (register_clk)
+  );
+
   // way enable and ecc enable
-  always_ff @(posedge clk) begin
+  always_ff @(posedge register_clk) begin
     if (reset) begin
       way_enable <= '1;
       ecc_enable <= 1'b1;
@@ -40,7 +50,7 @@ module idir_config_decoder
   end
 
   // error injection, one pulse to the chosen bank
-  always_ff @(posedge clk) begin
+  always_ff @(posedge register_clk) begin
     if (reset) begin
       inject_valid <= '0;
       inject_presence <= 1'b0;
@@ -61,7 +71,7 @@ module idir_config_decoder
   end
 
   // probe credits for each core
-  always_ff @(posedge clk) begin
+  always_ff @(posedge register_clk) begin
     if (reset) begin
       for (int c = 0; c < CORES; c++) begin
         credit_limit[c*(ENTRY_BITS+1) +: ENTRY_BITS+1] <= (ENTRY_BITS+1)'(ENTRIES);

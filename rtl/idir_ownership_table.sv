@@ -54,6 +54,7 @@ module idir_ownership_table
   logic [ENTRY_BITS-1:0]                second_index;
   logic                                 take_second;
   logic [ENTRIES-1:0]                   allocate_onehot;
+  logic                                 allocation_clk;
 
   // acks, registered at the port
   logic [CORES-1:0]                     ack_valid_port;
@@ -78,6 +79,7 @@ module idir_ownership_table
   logic [ENTRIES-1:0]                   release_masked;
   logic [ENTRIES-1:0]                   release_candidates;
   logic [ENTRIES-1:0]                   release_onehot;
+  logic                                 release_clk;
 
   // release, one cycle after the select
   logic                                 releasing;
@@ -120,7 +122,17 @@ module idir_ownership_table
 
   assign take_second = allocate && free_entry == first_index;
 
-  always_ff @(posedge clk) begin
+  // allocation clock
+  // The registered free entry is reloaded on an allocation and whenever it lags the valid bits.
+  // The link registers share the clock, because they are read only in the cycle after an allocation.
+  idir_clock_gate u_allocation_gate (
+    .clk         (clk),
+    .enable      (reset || allocate || link_valid || entry_free != (free != '0) || free_entry != first_index),
+    .test_enable (scan_en),
+    .gated_clk   (allocation_clk)
+  );
+
+  always_ff @(posedge allocation_clk) begin
     if (reset)
       entry_free <= 1'b0;
     else if (take_second)
@@ -129,7 +141,7 @@ module idir_ownership_table
       entry_free <= free != '0;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge allocation_clk) begin
     if (take_second)
       free_entry <= second_index;
     else
@@ -143,19 +155,19 @@ module idir_ownership_table
   end
 
   // ack registers
-  always_ff @(posedge clk) begin
+  idir_clock_gate u_ack_gate (
+    .clk         (clk),
+    .enable      (reset || ack_valid != '0 || ack_valid_port != '0),
+    .test_enable (scan_en),
+    .gated_clk   (ack_clk)
+  );
+
+  always_ff @(posedge ack_clk) begin
     if (reset)
       ack_valid_port <= '0;
     else
       ack_valid_port <= ack_valid & {CORES{directory_ready}};
   end
-
-  idir_clock_gate u_ack_gate (
-    .clk         (clk),
-    .enable      (ack_valid != '0),
-    .test_enable (scan_en),
-    .gated_clk   (ack_clk)
-  );
 
   always_ff @(posedge ack_clk) begin
     ack_entry_port <= ack_entry;
@@ -174,14 +186,14 @@ module idir_ownership_table
   // probe behind every line of its set. An allocation is linked in the next cycle to keep the compare
   // off the arbiter path, and may not release in that cycle. An entry in its release cycle is no longer
   // a tail, because its successor pointer has already been read.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge allocation_clk) begin
     if (reset)
       link_valid <= 1'b0;
     else
       link_valid <= allocate;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge allocation_clk) begin
     link_entry <= free_entry;
     link_bank <= allocate_bank;
     link_set <= allocate_set;
@@ -216,7 +228,15 @@ module idir_ownership_table
   assign release_candidates = release_masked != '0 ? release_masked : eligible;
   assign release_onehot = release_candidates & ~(prefix_or(release_candidates) << 1);
 
-  always_ff @(posedge clk) begin
+  // release clock, shared with the valid bits
+  idir_clock_gate u_release_gate (
+    .clk         (clk),
+    .enable      (reset || allocate || releasing || eligible != '0),
+    .test_enable (scan_en),
+    .gated_clk   (release_clk)
+  );
+
+  always_ff @(posedge release_clk) begin
     if (reset) begin
       releasing <= 1'b0;
       releasing_onehot <= '0;
@@ -256,11 +276,16 @@ module idir_ownership_table
   // entries
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     logic                   entry_clk;
+    logic                   state_clk;
     logic                   entry_own;
     logic [BANK_BITS-1:0]   entry_bank;
     logic [SET_BITS-1:0]    entry_index;
     logic [REQ_ID_BITS-1:0] entry_id;
     logic [SLOT_BITS-1:0]   entry_slot;
+    logic [CORES-1:0]       entry_mask;
+    logic                   entry_has_predecessor;
+    logic                   entry_has_successor;
+    logic [ENTRY_BITS-1:0]  entry_successor;
 
     idir_clock_gate u_entry_gate (
       .clk         (clk),
@@ -283,7 +308,7 @@ module idir_ownership_table
     assign id[i] = entry_id;
     assign slot[i] = entry_slot;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge release_clk) begin
       if (reset)
         valid[i] <= 1'b0;
       else if (allocate_onehot[i])
@@ -293,33 +318,45 @@ module idir_ownership_table
     end
 
     // mask, predecessor and successor mean nothing in a free entry, so they have no reset
-    always_ff @(posedge clk) begin
+    idir_clock_gate u_state_gate (
+      .clk         (clk),
+      .enable      (allocate_onehot[i] || ack_clear[i*CORES +: CORES] != '0 || link_onehot[i] || link_match[i] || successor_clear[i]),
+      .test_enable (scan_en),
+      .gated_clk   (state_clk)
+    );
+
+    always_ff @(posedge state_clk) begin
       if (allocate_onehot[i])
-        mask[i] <= allocate_mask;
+        entry_mask <= allocate_mask;
       else
-        mask[i] <= mask[i] & ~ack_clear[i*CORES +: CORES];
+        entry_mask <= entry_mask & ~ack_clear[i*CORES +: CORES];
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge state_clk) begin
       if (allocate_onehot[i])
-        has_predecessor[i] <= 1'b0;
+        entry_has_predecessor <= 1'b0;
       else if (link_onehot[i])
-        has_predecessor[i] <= link_found;
+        entry_has_predecessor <= link_found;
       else if (successor_clear[i])
-        has_predecessor[i] <= 1'b0;
+        entry_has_predecessor <= 1'b0;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge state_clk) begin
       if (allocate_onehot[i])
-        has_successor[i] <= 1'b0;
+        entry_has_successor <= 1'b0;
       else if (link_match[i])
-        has_successor[i] <= 1'b1;
+        entry_has_successor <= 1'b1;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge state_clk) begin
       if (link_match[i])
-        successor[i] <= link_entry;
+        entry_successor <= link_entry;
     end
+
+    assign mask[i] = entry_mask;
+    assign has_predecessor[i] = entry_has_predecessor;
+    assign has_successor[i] = entry_has_successor;
+    assign successor[i] = entry_successor;
   end
 
   // grant and release registers
@@ -329,23 +366,41 @@ module idir_ownership_table
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      grant_valid <= '0;
-      release_valid <= '0;
-    end else begin
-      grant_valid <= grant_load | (grant_valid & ~grant_ready);
-      release_valid <= grant_load;
-    end
-  end
+  for (genvar b = 0; b < BANKS; b++) begin : g_grant
+    logic                   grant_clk;
+    logic                   bank_grant_valid;
+    logic                   bank_release_valid;
+    logic [REQ_ID_BITS-1:0] bank_grant_id;
+    logic [SLOT_BITS-1:0]   bank_release_slot;
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      if (grant_load[b]) begin
-        grant_id[b*REQ_ID_BITS +: REQ_ID_BITS] <= released_id;
-        release_slot[b*SLOT_BITS +: SLOT_BITS] <= released_slot;
+    idir_clock_gate u_grant_gate (
+      .clk         (clk),
+      .enable      (reset || grant_load[b] || bank_grant_valid),
+      .test_enable (scan_en),
+      .gated_clk   (grant_clk)
+    );
+
+    always_ff @(posedge grant_clk) begin
+      if (reset) begin
+        bank_grant_valid <= 1'b0;
+        bank_release_valid <= 1'b0;
+      end else begin
+        bank_grant_valid <= grant_load[b] || (bank_grant_valid && !grant_ready[b]);
+        bank_release_valid <= grant_load[b];
       end
     end
+
+    always_ff @(posedge grant_clk) begin
+      if (grant_load[b]) begin
+        bank_grant_id <= released_id;
+        bank_release_slot <= released_slot;
+      end
+    end
+
+    assign grant_valid[b] = bank_grant_valid;
+    assign release_valid[b] = bank_release_valid;
+    assign grant_id[b*REQ_ID_BITS +: REQ_ID_BITS] = bank_grant_id;
+    assign release_slot[b*SLOT_BITS +: SLOT_BITS] = bank_release_slot;
   end
 
   assign empty = valid == '0 && grant_valid == '0;

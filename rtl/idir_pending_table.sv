@@ -30,6 +30,8 @@ module idir_pending_table
   logic                      slot_hit [PENDING_SLOTS];
   logic [TAG_BITS-1:0]       slot_tag [PENDING_SLOTS];
   logic [PENDING_SLOTS-1:0]  slot_clk;
+  logic                      search_clk;
+  logic                      valid_clk;
 
   logic [PENDING_SLOTS-1:0]  set_match;
   logic [PENDING_SLOTS-1:0]  line_match;
@@ -72,16 +74,30 @@ module idir_pending_table
 
   assign slot_free = !(&slot_valid);
 
-  always_ff @(posedge clk) begin
-    if (search) begin
-      pending_ways <= search_ways;
-      pending_line <= search_line;
-      pending_slot <= free_slot;
-    end
+  // search result
+  idir_clock_gate u_search_gate (
+    .clk         (clk),
+    .enable      (search),
+    .test_enable (scan_en),
+    .gated_clk   (search_clk)
+  );
+
+  always_ff @(posedge search_clk) begin
+    pending_ways <= search_ways;
+    pending_line <= search_line;
+    pending_slot <= free_slot;
   end
 
   // slots
-  always_ff @(posedge clk) begin
+  // own_lookup stands for allocate in the enable because it comes before the tag compare
+  idir_clock_gate u_valid_gate (
+    .clk         (clk),
+    .enable      (!reset_n || own_lookup || release_valid),
+    .test_enable (scan_en),
+    .gated_clk   (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk) begin
     if (!reset_n) begin
       slot_valid <= '0;
     end else begin

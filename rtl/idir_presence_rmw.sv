@@ -53,7 +53,11 @@ module idir_presence_rmw
   logic                    forward_partner;
   logic [31:0]             write_touched;
 
-  logic                    check_clk;
+  logic                    valid_clk;
+  logic                    check_address_clk;
+  logic                    check_request_clk;
+  logic                    check_message_clk;
+  logic                    check_word_clk;
   logic                    check_valid;
   logic                    check_recover;
   logic [1:0]              check_op;
@@ -85,8 +89,13 @@ module idir_presence_rmw
   logic                    is_own;
   logic                    holders_nonzero;
 
-  logic                    write_clk;
+  logic                    write_enable;
+  logic                    write_address_clk;
+  logic                    write_even_clk;
+  logic                    write_odd_clk;
   logic [WAY_BITS-1:0]     write_way;
+  logic [31:0]             write_even;
+  logic [31:0]             write_odd;
 
   // check and correct at edge 3, partner way kept as last written
   assign pair_word = presence_read_data[64 * result_way[2:1] +: 64];
@@ -106,34 +115,77 @@ module idir_presence_rmw
   assign forward_partner = same_word && write_way[0] != result_way[0];
   assign write_touched = write_way[0] ? presence_write_data[63:32] : presence_write_data[31:0];
 
-  idir_clock_gate u_check_gate (
+  // stage valid bits, clocked while a lookup is in flight so that they can clear
+  idir_clock_gate u_valid_gate (
     .clk         (clk),
-    .enable      (result_valid),
+    .enable      (!reset_n || result_valid || busy),
     .test_enable (scan_en),
-    .gated_clk   (check_clk)
+    .gated_clk   (valid_clk)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge valid_clk) begin
     if (!reset_n)
       check_valid <= 1'b0;
     else
       check_valid <= result_valid;
   end
 
-  always_ff @(posedge check_clk) begin
+  // check registers, one gate for each group that is placed together
+  idir_clock_gate u_check_address_gate (
+    .clk         (clk),
+    .enable      (result_valid),
+    .test_enable (scan_en),
+    .gated_clk   (check_address_clk)
+  );
+
+  idir_clock_gate u_check_request_gate (
+    .clk         (clk),
+    .enable      (result_valid),
+    .test_enable (scan_en),
+    .gated_clk   (check_request_clk)
+  );
+
+  idir_clock_gate u_check_message_gate (
+    .clk         (clk),
+    .enable      (result_valid),
+    .test_enable (scan_en),
+    .gated_clk   (check_message_clk)
+  );
+
+  idir_clock_gate u_check_word_gate (
+    .clk         (clk),
+    .enable      (result_valid),
+    .test_enable (scan_en),
+    .gated_clk   (check_word_clk)
+  );
+
+  // line address and victim tag
+  always_ff @(posedge check_address_clk) begin
+    check_addr <= result_addr;
+    check_victim_tag <= result_victim_tag;
+    check_presence <= result_presence;
+  end
+
+  // request fields
+  always_ff @(posedge check_request_clk) begin
     check_recover <= result_recover;
     check_op <= result_op;
     check_hit <= result_hit;
-    check_presence <= result_presence;
     check_way <= result_way;
-    check_addr <= result_addr;
     check_core <= result_core;
     check_struct <= result_struct;
+    check_victim_valid <= result_victim_valid;
+  end
+
+  // probe message fields
+  always_ff @(posedge check_message_clk) begin
     check_id <= result_id;
     check_slot <= result_slot;
+  end
+
+  // corrected word
+  always_ff @(posedge check_word_clk) begin
     check_pending <= result_pending;
-    check_victim_valid <= result_victim_valid;
-    check_victim_tag <= result_victim_tag;
     check_holders <= cfg_ecc_enable ? decoded_holders : read_touched[HOLDER_BITS-1:0];
     check_uncorrectable <= cfg_ecc_enable && decoded_uncorrectable && !forward_touched;
     check_forward <= forward_touched;
@@ -172,28 +224,51 @@ module idir_presence_rmw
     .overall (new_overall)
   );
 
-  idir_clock_gate u_write_gate (
-    .clk         (clk),
-    .enable      (check_valid && check_presence),
-    .test_enable (scan_en),
-    .gated_clk   (write_clk)
-  );
+  assign write_enable = check_valid && check_presence;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge valid_clk) begin
     if (!reset_n)
       presence_write <= 1'b0;
     else
-      presence_write <= check_valid && check_presence;
+      presence_write <= write_enable;
   end
 
-  always_ff @(posedge write_clk) begin
+  // one gate for the address and one for each way's word, each placed with its own registers
+  idir_clock_gate u_write_address_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (write_address_clk)
+  );
+
+  idir_clock_gate u_write_even_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (write_even_clk)
+  );
+
+  idir_clock_gate u_write_odd_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (write_odd_clk)
+  );
+
+  always_ff @(posedge write_address_clk) begin
     write_way <= check_way;
     presence_write_set <= check_addr[SET_BITS-1:0];
-    if (check_way[0])
-      presence_write_data <= {1'b0, new_overall, new_check, new_data, check_partner};
-    else
-      presence_write_data <= {check_partner, 1'b0, new_overall, new_check, new_data};
   end
+
+  always_ff @(posedge write_even_clk) begin
+    write_even <= check_way[0] ? check_partner : {1'b0, new_overall, new_check, new_data};
+  end
+
+  always_ff @(posedge write_odd_clk) begin
+    write_odd <= check_way[0] ? {1'b0, new_overall, new_check, new_data} : check_partner;
+  end
+
+  assign presence_write_data = {write_odd, write_even};
 
   always_comb begin
     for (int m = 0; m < WAY_PAIRS; m++)

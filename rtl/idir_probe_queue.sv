@@ -44,6 +44,8 @@ module idir_probe_queue
   logic                  send;
   logic                  port_load;
   logic                  port_clk;
+  logic                  control_enable;
+  logic                  control_clk;
 
   logic                  macro_read_enable;
   logic [ENTRY_BITS-1:0] macro_read_address;
@@ -62,12 +64,23 @@ module idir_probe_queue
   assign port_load = bypass || read_pending;
   assign empty = queue_empty && !read_pending;
 
+  // control clock
+  // The last term clears a count left over from before the directory ready fell.
+  assign control_enable = reset || write || pop || read_pending || probe_valid || credit || credit_return || (!directory_ready && outstanding != '0);
+
+  idir_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
   // queue pointers
   // The queue never holds more than the 32 entries of the ownership table, so head equal to tail
   // with queue_empty low means full and no overflow check is needed.
   assign last_queued = head + ENTRY_BITS'(1) == tail;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (reset) begin
       head <= '0;
       tail <= '0;
@@ -87,7 +100,7 @@ module idir_probe_queue
   // a probe counts as outstanding from the cycle it is committed, which includes the macro read in flight
   assign outstanding_returned = outstanding - (ENTRY_BITS+1)'(credit_return);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (reset) begin
       credit_return <= 1'b0;
       outstanding <= '0;
@@ -122,7 +135,7 @@ module idir_probe_queue
   assign bist_read_data = read_data;
 
   // port register
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (reset)
       probe_valid <= 1'b0;
     else

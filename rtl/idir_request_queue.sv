@@ -46,69 +46,113 @@ module idir_request_queue
 
   logic [REQUEST_BITS-1:0]    request;
   logic [REQUEST_BITS-1:0]    slot_entry [SLOTS];
-  logic [SLOTS-1:0]         slot_clk;
+  logic [SLOTS-1:0]           slot_clk;
   logic [REQUEST_BITS-1:0]    head;
-  logic                     head_clk;
-  logic                     head_valid;
+  logic                       head_clk;
+  logic                       phase;
 
-  logic [POINTER_BITS-1:0]  write_pointer;
-  logic [POINTER_BITS-1:0]  read_pointer;
-  logic [COUNT_BITS-1:0]    array_count;
-  logic [COUNT_BITS-1:0]    count;
-  logic [COUNT_BITS-1:0]    written_count;
-  logic                     phase;
+  // Requests taken and requests popped are counted apart, and the write position is
+  // one-hot. req_valid then reaches only clock gate enables and the head valid bit,
+  // through a gate or two. Synthesis does not know that it arrives late, and folds it
+  // into any adder or compare that it meets.
+  logic [COUNT_BITS-1:0]      push_count;
+  logic [COUNT_BITS-1:0]      pop_count;
+  logic [SLOTS-1:0]           write_slot;
+  logic [POINTER_BITS-1:0]    read_pointer;
 
-  logic                     push;
-  logic                     array_empty;
-  logic                     array_write;
-  logic                     array_read;
+  logic                       head_valid;
+  logic [COUNT_BITS-1:0]      count;
+  logic                       array_empty;
+  logic                       push;
+  logic                       control_change;
+  logic                       push_clk;
+  logic                       valid_clk;
+  logic                       control_clk;
+  logic                       read_clk;
 
   assign request = {req_op, req_core, req_struct, req_addr, req_id};
   assign {head_op, head_core, head_struct, head_addr, head_id} = head;
 
-  // a push behind a valid head always goes through the array, so the write side never waits on pop
-  // a pop with the array empty takes that entry straight from the port and steps both pointers
+  // requests held, the head first
+  assign count = push_count - pop_count;
+  assign array_empty = count <= COUNT_BITS'(1);
   assign push = req_valid && req_ready;
-  assign array_empty = array_count == '0;
-  assign array_write = push && head_valid;
-  assign array_read = pop && (!array_empty || push);
-  assign count = array_count + COUNT_BITS'(head_valid);
-  assign written_count = array_count + COUNT_BITS'(array_write);
 
   // lookups issue on one phase only, so tag and presence reads never meet a write
   assign issue = phase && head_valid && issue_enable;
 
+  // The phase runs on the free clock. It holds the issue parity counted from reset,
+  // and stopping it in idle would move the next request's lookup by one cycle.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n)
       phase <= 1'b0;
-      head_valid <= 1'b0;
-      write_pointer <= '0;
-      read_pointer <= '0;
-      array_count <= '0;
-    end else begin
+    else
       phase <= !phase;
-      head_valid <= pop ? !array_empty || push : head_valid || push;
-      if (array_write)
-        write_pointer <= write_pointer == POINTER_BITS'(SLOTS - 1) ? '0 : write_pointer + 1'b1;
-      if (array_read)
-        read_pointer <= read_pointer == POINTER_BITS'(SLOTS - 1) ? '0 : read_pointer + 1'b1;
-      array_count <= array_read ? written_count - 1'b1 : written_count;
+  end
+
+  // requests taken and write position
+  // a request behind a valid head always goes through the array, so the write side never waits on pop
+  idir_clock_gate u_push_gate (
+    .clk         (clk),
+    .enable      (push || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (push_clk)
+  );
+
+  always_ff @(posedge push_clk) begin
+    if (!reset_n) begin
+      push_count <= '0;
+      write_slot <= SLOTS'(1);
+    end else begin
+      push_count <= push_count + 1'b1;
+      if (head_valid)
+        write_slot <= {write_slot[SLOTS-2:0], write_slot[SLOTS-1]};
     end
   end
 
-  // ready for the next cycle, registered
-  always_ff @(posedge clk) begin
+  // pops and ready
+  // A request taken changes req_ready only when it fills the queue, and ready then
+  // falls, so its next value needs no req_valid. Without a request or pop, req_ready
+  // moves only when accept_enable changes or the queue leaves full.
+  assign control_change = !reset_n || (accept_enable ? req_ready != (count < COUNT_BITS'(DEPTH)) : req_ready);
+
+  idir_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (push || pop || control_change),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
     if (!reset_n)
-      req_ready <= 1'b0;
+      pop_count <= '0;
+    else if (pop)
+      pop_count <= pop_count + 1'b1;
+    req_ready <= accept_enable && reset_n
+                 && (pop || count < COUNT_BITS'(DEPTH - 1) || count == COUNT_BITS'(DEPTH - 1) && !req_ready);
+  end
+
+  // read pointer
+  // a pop with the array empty takes the offered request straight from the port and steps both pointers
+  idir_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (pop && (!array_empty || push) || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (!reset_n)
+      read_pointer <= '0;
     else
-      req_ready <= accept_enable && (pop || (push ? count < COUNT_BITS'(DEPTH - 1) : count < COUNT_BITS'(DEPTH)));
+      read_pointer <= read_pointer == POINTER_BITS'(SLOTS - 1) ? '0 : read_pointer + 1'b1;
   end
 
   // array entries
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
     idir_clock_gate u_gate (
       .clk         (clk),
-      .enable      (array_write && write_pointer == POINTER_BITS'(i)),
+      .enable      (push && head_valid && write_slot[i]),
       .test_enable (scan_en),
       .gated_clk   (slot_clk[i])
     );
@@ -122,11 +166,23 @@ module idir_request_queue
     assign slot_entry[i] = stored;
   end
 
-  // head register, loaded on pop or by a push into an empty queue
+  // head valid bit, which changes on a pop or a request into an empty queue
+  idir_clock_gate u_valid_gate (
+    .clk         (clk),
+    .enable      (pop || push && !head_valid || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk) begin
+    head_valid <= reset_n && (!array_empty || push);
+  end
+
+  // head register, loaded on pop or by a request into an empty queue
   // pop comes late from the compare, so it drives only the gate enable and no data mux
   idir_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (pop || (push && !head_valid)),
+    .enable      (pop || push && !head_valid),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );

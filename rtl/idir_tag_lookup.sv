@@ -55,6 +55,8 @@ module idir_tag_lookup
   output logic                         busy
 );
 
+  logic                    valid_clk;
+  logic                    issue_clk;
   logic                    compare_valid;
   logic [WAYS-1:0]         forward_ways;
   logic [WAYS-1:0]         enabled_ways;
@@ -92,8 +94,13 @@ module idir_tag_lookup
   logic                    result_tag_write;
   logic [63:0]             result_word;
 
-  logic                    write_clk;
+  logic                    write_enable;
+  logic                    write_address_clk;
+  logic                    write_even_clk;
+  logic                    write_odd_clk;
   logic [1:0]              write_pair;
+  logic [31:0]             write_even;
+  logic [31:0]             write_odd;
   logic [31:0]             old_touched;
   logic [31:0]             old_partner;
   logic [31:0]             new_touched;
@@ -106,8 +113,16 @@ module idir_tag_lookup
   assign is_evict = head_op == OP_EVICT;
   assign is_own = head_op == OP_OWN;
 
+  // stage valid bits, clocked while a lookup is in flight so that they can clear
+  idir_clock_gate u_valid_gate (
+    .clk         (clk),
+    .enable      (!reset_n || issue || busy),
+    .test_enable (scan_en),
+    .gated_clk   (valid_clk)
+  );
+
   // compare stage valid, forwarding select and way enables, set at issue
-  always_ff @(posedge clk) begin
+  always_ff @(posedge valid_clk) begin
     if (!reset_n)
       compare_valid <= 1'b0;
     else
@@ -121,11 +136,16 @@ module idir_tag_lookup
 
   assign older_same_set = result_valid && result_tag_write && result_addr[SET_BITS-1:0] == head_addr[SET_BITS-1:0];
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      forward_ways <= changed_ways & {WAYS{older_same_set}};
-      enabled_ways <= cfg_way_enable;
-    end
+  idir_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    forward_ways <= changed_ways & {WAYS{older_same_set}};
+    enabled_ways <= cfg_way_enable;
   end
 
   // way words, with the older lookup's changed ways taken from its write register
@@ -230,7 +250,7 @@ module idir_tag_lookup
     .gated_clk   (result_clk)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge valid_clk) begin
     if (!reset_n)
       result_valid <= 1'b0;
     else
@@ -277,25 +297,51 @@ module idir_tag_lookup
     end
   end
 
-  idir_clock_gate u_write_gate (
-    .clk         (clk),
-    .enable      (result_valid && result_tag_write),
-    .test_enable (scan_en),
-    .gated_clk   (write_clk)
-  );
+  assign write_enable = result_valid && result_tag_write;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge valid_clk) begin
     if (!reset_n)
       tag_write <= 1'b0;
     else
-      tag_write <= result_valid && result_tag_write;
+      tag_write <= write_enable;
   end
 
-  always_ff @(posedge write_clk) begin
+  // one gate for the address and one for each way's word, each placed with its own registers
+  idir_clock_gate u_write_address_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (write_address_clk)
+  );
+
+  idir_clock_gate u_write_even_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (write_even_clk)
+  );
+
+  idir_clock_gate u_write_odd_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (write_odd_clk)
+  );
+
+  always_ff @(posedge write_address_clk) begin
     write_pair <= result_way[2:1];
     tag_write_set <= result_addr[SET_BITS-1:0];
-    tag_write_data <= result_way[0] ? {new_touched, new_partner} : {new_partner, new_touched};
   end
+
+  always_ff @(posedge write_even_clk) begin
+    write_even <= result_way[0] ? new_partner : new_touched;
+  end
+
+  always_ff @(posedge write_odd_clk) begin
+    write_odd <= result_way[0] ? new_touched : new_partner;
+  end
+
+  assign tag_write_data = {write_odd, write_even};
 
   always_comb begin
     for (int m = 0; m < WAY_PAIRS; m++)

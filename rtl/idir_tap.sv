@@ -3,6 +3,7 @@ module idir_tap
 (
   input  logic        tck,
   input  logic        trst_n,
+  input  logic        scan_en,
   input  logic        tms,
   input  logic        tdi,
   output logic        tdo,
@@ -40,6 +41,8 @@ module idir_tap
   logic [3:0]  instruction;
   logic [3:0]  instruction_shift;
   logic [40:0] data_shift;
+  logic        shift_enable;
+  logic        shift_clk;
 
   // trst_n clears the synchronizer at once and the controller resets on the next rising edge of tck,
   // so the BIST start level is known before the clk side leaves its own reset. Five tck cycles with tms
@@ -81,8 +84,18 @@ module idir_tap
       state <= state_next;
   end
 
+  // shift registers, clocked only in their capture and shift states
+  assign shift_enable = state == CAPTURE_IR || state == SHIFT_IR || state == CAPTURE_DR || state == SHIFT_DR;
+
+  idir_clock_gate u_shift_gate (
+    .clk         (tck),
+    .enable      (shift_enable),
+    .test_enable (scan_en),
+    .gated_clk   (shift_clk)
+  );
+
   // instruction register
-  always_ff @(posedge tck) begin
+  always_ff @(posedge shift_clk) begin
     if (state == CAPTURE_IR)
       instruction_shift <= 4'b0001;
     else if (state == SHIFT_IR)
@@ -99,7 +112,7 @@ module idir_tap
   end
 
   // data registers share one shift path, with tdi entering at the selected register's top bit
-  always_ff @(posedge tck) begin
+  always_ff @(posedge shift_clk) begin
     if (state == CAPTURE_DR) begin
       case (instruction)
         INSTRUCTION_IDCODE:      data_shift <= {9'd0, IDCODE};

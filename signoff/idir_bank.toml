@@ -30,7 +30,6 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
 lib = { typical = "build/views/fakeram_256x64.lib" }
 model = ["sim/fakeram_256x64.v"]
 
-# partition port budgets, derived from the top's bank ports and the spine's own delay
 # the top's probe queues, for the bench, which runs the whole top
 [[macro]]
 name = "fakeregfile_32x46"
@@ -38,20 +37,21 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
 lib = { typical = "build/views/fakeregfile_32x46.lib" }
 model = ["sim/fakeregfile_32x46.v"]
 
+# partition port budgets, derived from the top's bank ports and the spine's own delay
 [[timing.port]]
 name = ["req_*", "rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.60]
+input_ns = [0.0, 0.75]
 
 [[timing.port]]
 name = ["req_ready"]
 modes = ["func"]
-output_ns = [0.0, 0.60]
+output_ns = [0.0, 0.80]
 
 [[timing.port]]
 name = ["probe_valid", "probe_kind", "probe_addr", "probe_holders", "probe_id", "probe_slot"]
 modes = ["func"]
-output_ns = [0.0, 0.75]
+output_ns = [0.0, 0.85]
 
 [[timing.port]]
 name = ["probe_ready"]

@@ -119,6 +119,9 @@ module idir_tb;
   longint watch_probe;
   bit order_recording;
   int order_banks [$];
+  bit probe_logging;
+  int logged_cores [$];
+  logic [45:0] logged_probes [$];
 
   bit next_req_valid [BANKS];
   request_t next_request [BANKS];
@@ -187,6 +190,7 @@ module idir_tb;
     watch_accept = -1;
     watch_probe = -1;
     order_recording = 0;
+    probe_logging = 0;
     foreach (grant_shown[b]) begin
       grant_shown[b] = 0;
       grant_waiting[b] = 0;
@@ -359,6 +363,10 @@ module idir_tb;
           watch_probe = edge_number - 1;
         if (c == 0 && order_recording)
           order_banks.push_back(int'(probe[1:0]));
+        if (probe_logging) begin
+          logged_cores.push_back(c);
+          logged_probes.push_back(probe);
+        end
       end
 
     // acks and credits at this edge
@@ -1396,6 +1404,89 @@ module idir_tb;
     config_presence_positions(0, 8'hF0);
     config_double_hit(0);
     config_bad_pairs(0);
+    for (int b = 0; b < BANKS; b++)
+      for (int way = 0; way < 2; way++) begin
+        config_next_slot(b, 8'h70 + 4 * b + 2 * way, 1, way);
+        config_next_slot(b, 8'h71 + 4 * b + 2 * way, 0, way);
+      end
+  endtask
+
+  function automatic void start_probe_log();
+    logged_cores.delete();
+    logged_probes.delete();
+    probe_logging = 1;
+  endfunction
+
+  // probes seen at the core ports since the log started, against one probe of the line to every core whose
+  // triple in holders is not zero, with that triple as its struct bits
+  function automatic void check_probe_log(string what, logic [37:0] line, logic [23:0] holders);
+    logic [7:0] seen;
+    probe_logging = 0;
+    seen = '0;
+    foreach (logged_probes[i]) begin
+      int c;
+      c = logged_cores[i];
+      if (logged_probes[i][37:0] != line || logged_probes[i][45:43] != holders[3*c +: 3] || seen[c])
+        board.error($sformatf("%s: core %0d got line %h structs %b, expected line %h with holders %h", what, c,
+                              logged_probes[i][37:0], logged_probes[i][45:43], line, holders));
+      seen[c] = 1'b1;
+    end
+    for (int c = 0; c < CORES; c++)
+      if (holders[3*c +: 3] != 3'b000 && !seen[c])
+        board.error($sformatf("%s: no probe to core %0d, expected line %h with holders %h", what, c, line, holders));
+  endfunction
+
+  // An injection taken by a fill miss, and a lookup of the line in the next issue slot that writes the same
+  // word. The second lookup must act on the word as written before the flips, and its write must remove them,
+  // so a lookup more than 12 cycles later finds the word clean.
+  task automatic config_next_slot(int bank, int set, bit presence, int way);
+    logic [35:0] line;
+    logic [37:0] probe_line;
+    logic [23:0] holders;
+    int first;
+    string what;
+    line = address(16'hB600 + set, set);
+    probe_line = line_of(bank, line);
+    what = $sformatf("bank %0d %s flips in way %0d", bank, presence ? "presence" : "tag", way);
+    if (way == 1) begin
+      push(bank, OP_FILL, 6, 2, address(16'hB6FF, set));
+      drain(500);
+    end
+    if (presence)
+      inject(bank, 1, 32 * way + 3, 32 * way + 20);
+    else
+      inject(bank, 0, 32 * way + 5);
+
+    // fill miss takes the flips
+    // with the queue empty, a request accepted up to 2 cycles after it issues in the next slot
+    board.banks[bank].forward_next = 1;
+    first = l2[bank].accepts.size();
+    start_probe_log();
+    push(bank, OP_FILL, 1, 0, line);
+    if (presence)
+      push(bank, OP_OWN, 0, 0, line, 2 * way);
+    else
+      push(bank, OP_FILL, 2, 1, line, 2 * way);
+    edges(40);
+    if (board.banks[bank].forward_next || board.banks[bank].held)
+      board.error($sformatf("%s: model did not take the injection on the fill miss", what));
+    if (l2[bank].accepts.size() != first + 2 || l2[bank].accepts[$] - l2[bank].accepts[first] > 2)
+      board.error($sformatf("%s: %0d requests accepted, the second %0d cycles after the fill", what,
+                            l2[bank].accepts.size() - first, l2[bank].accepts[$] - l2[bank].accepts[first]));
+    if (way_of(bank, line) != way)
+      board.error($sformatf("%s: the fill went to way %0d", what, way_of(bank, line)));
+    holders = presence ? holder_bit(3'd1, 2'd0) : 24'd0;
+    check_probe_log({what, ", lookup in the next slot"}, probe_line, holders);
+    drain(500);
+
+    // the word in the macro is clean again
+    edges(12);
+    start_probe_log();
+    push(bank, OP_OWN, 0, 0, line);
+    edges(40);
+    holders = presence ? 24'd0 : holder_bit(3'd1, 2'd0) | holder_bit(3'd2, 2'd1);
+    check_probe_log({what, ", own request 12 cycles later"}, probe_line, holders);
+    drain(500);
   endtask
 
   // a single flip at every code position of a presence way is corrected
