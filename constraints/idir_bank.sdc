@@ -32,7 +32,7 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # port budgets
-# Requests and probes cross up to 190 um of the top's spine, so the top takes
+# Requests and probes cross up to 220 um of the top's spine, so the top takes
 # the larger share of those cycles (specification, Port budgets between the
 # levels).
 set request_in 750

@@ -413,7 +413,8 @@ In mode ``shift`` every ``clk`` port has 3 ns in and out (30% of 10 ns), and the
 macros, whose view is typical only.
 
 The partition's own budgets hold only inside the top and matter for flat timing of the die. They are set
-in ``constraints/idir_bank.sdc`` and ``signoff/idir_bank.toml``:
+in ``constraints/idir_bank.sdc`` and ``signoff/idir_bank.toml``, and their split between the levels is
+derived in the Specification, section Port budgets between the levels:
 
 .. list-table::
    :header-rows: 1
@@ -423,11 +424,11 @@ in ``constraints/idir_bank.sdc`` and ``signoff/idir_bank.toml``:
      - input delay, ``func``
      - output delay, ``func``
    * - ``req_*``, ``rst_n``
-     - 600 ps
-     - 600 ps (``req_ready``)
+     - 750 ps
+     - 800 ps (``req_ready``)
    * - ``probe_*``
      - 700 ps (``probe_ready``)
-     - 750 ps
+     - 850 ps
    * - ``release_*``, ``cfg_*``, ``bist_start``, ``scan_en``
      - 400 ps
      -

@@ -556,6 +556,65 @@ placement grid, so that every partition keeps its rails and straps on the top's 
 158.652 x 99.900 um that gives a die of 398.412 x 207.900 um (82,830 um2, within the goal of 84,500 um2), a
 spine of 81.108 um and a channel of 8.100 um between the two partitions of a column.
 
+Port budgets between the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A path between a top register or die port and a partition register has 1,078 ps (1,111 ps less 33 ps of
+uncertainty), counted from the mean clock arrival at the registers of both levels. The partition's
+constraints give each port class an external delay, which is the top's share. The partition keeps the
+rest. On bank port paths the die's 444 ps come out of the top's share.
+
+Requests enter on the south edge at the spine and reach a north partition's request pins 112 to 142 um
+up the spine, up to about 220 um of wire with the crossing. Probe messages and releases run between the
+partitions' mid-height pins and the arbiter and ownership table in the spine, about 40 to 100 um. The
+partition registers its request and probe inputs two or three gates from the pin and drives
+``req_ready`` and the probe message from registers, so it needs little of each cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 18 18 18
+
+   * - partition ports
+     - direction
+     - external delay
+     - top's share
+     - partition's share
+   * - ``req_*``, ``rst_n``
+     - in
+     - 750 ps
+     - 306 ps after the die's 444 ps
+     - 328 ps
+   * - ``req_ready``
+     - out
+     - 800 ps
+     - 356 ps before the die's 444 ps
+     - 278 ps
+   * - ``probe_*``
+     - out
+     - 850 ps
+     - 850 ps
+     - 228 ps
+   * - ``probe_ready``
+     - in
+     - 700 ps
+     - 700 ps
+     - 378 ps
+   * - ``release_*``, ``cfg_*``, ``bist_start``, ``scan_en``
+     - in
+     - 400 ps
+     - 400 ps
+     - 678 ps
+   * - ``init_done``, ``empty``, ``bist_done``, ``bist_fail``
+     - out
+     - 500 ps
+     - 500 ps
+     - 578 ps
+
+The first split (600 ps for requests in and out, 750 ps for probe messages) left the top 156 ps from the
+die edge to a north partition's pins, against about 170 ps that the routed spine needed, while the
+partition spent 241 ps of logic between ``req_valid`` and its first clock gate enable. Flat timing of the
+die is the check that both shares hold.
+
 Clocking
 --------
 
