@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before any design work, from the requirements and the plan alone, by working
 concrete cases through it. Every fault below was shown with a failing case, and the plan carries its fix.
-R1 to R14 come from the first review and S1 to S6 from a second review of the revised plan. Bench runs are
+R1 to R14 come from the first review, S1 to S6 from a second review of the revised plan, and P1 and P2
+from a review of the first full pass's routed results. Bench runs are
 named by their plusargs, sign-off checks by their name in ``signoff``, and ``make model`` runs the two
 Murphi models.
 
@@ -204,6 +205,27 @@ Murphi models.
      - ``signoff`` check ir at the top, summed IR script
      - not yet run; the top's IR run counts each partition at its own whole run's power, and the top's
        bumps are given as 48 feed points a rail (``scripts/bump_sources.tcl``)
+   * - P1
+     - serious
+     - A request enters the die 444 ps into the cycle and the partition asks for it 600 ps in, so the top
+       has 156 ps to carry it about 150 um up the spine to ``u_bank3``. The routed top needed about 170 ps
+       (-30.0 ps after global-route repair, an unbuffered last wire with 214 ps of slew), while the
+       partition spent 241 ps of logic from ``req_valid`` to its first clock gate enable.
+     - Each port class's split is derived from the floorplan's distances (Specification, section Port
+       budgets between the levels): requests 750 ps in and 800 ps out, probe messages 850 ps out. The
+       partition takes its request and probe inputs two or three gates from the pin, and the top bounds
+       its wires at 160 ps of transition.
+     - ``signoff`` check slack at both levels, flat timing script
+     - not yet run on the new partition
+   * - P2
+     - serious
+     - 140 partition registers and 975 top registers run on the free clock, so in idle the tree that
+       feeds them and lines their branches up with the gated ones keeps running (R14's result).
+     - Every register that can stop is behind a gate whose enable is true exactly when it can change; 2
+       partition and 6 top ``clk`` registers stay free (synchronizers, the issue phase and single flops).
+       The partition's tree has a ``BUFx6f`` root, small buffers and no dummy loads.
+     - ``signoff`` check power with ``-D load=quarter`` and ``-D load=idle``, power ratio script, idle check
+     - not yet run on the new partition
 
 The remaining bench runs cover no single fault and check the block as a whole: ``+test=reset_tap`` (``trst_n``
 alone in mid-traffic, with a TAP access in the first cycle after it) and ``+test=random +seed=1``. The
