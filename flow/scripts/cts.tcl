@@ -158,6 +158,48 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# early port registers
+# The builder balances a clock gate with few registers coarsely, and such a
+# branch of port registers came 70 ps ahead of the mean, where sign-off allows
+# 30. Each branch more than 15 ps early at the slow corner gets a buffer at the
+# head of its net, one round at a time.
+proc port_registers {} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ne "scan_en"} {
+      lappend inputs $port
+    }
+  }
+  set registers {}
+  foreach cell [concat \
+    [get_fanout -from $inputs -flat -endpoints_only -only_cells -trace_arcs enabled] \
+    [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells -trace_arcs enabled]] {
+    dict set registers [get_full_name $cell] 1
+  }
+  return $registers
+}
+set port_registers [port_registers]
+for {set round 0} {$round < 8} {incr round} {
+  lassign [::clock_arrival::measure clk] name arrivals means
+  set early {}
+  dict for {pin corners} $arrivals {
+    if {[dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]
+        && [dict get $corners slow] < [dict get $means slow] - 15e-12} {
+      dict set early [get_full_name [get_nets -of_objects $pin]] 1
+    }
+  }
+  if {![dict size $early]} {
+    break
+  }
+  foreach net [dict keys $early] {
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L \
+      -load_pins [get_pins -of_objects [get_nets $net] -filter "direction == input"] \
+      -buffer_name early_clk_buffer -net_name early_clk
+  }
+  puts "cts: round [expr {$round + 1}], a buffer on [dict size $early] early clock nets"
+  estimate_parasitics -placement
+}
 puts "cts: before repair, setup [format %.1f [func_setup_slack]] ps, hold [format %.1f [worst_slack -min]] ps"
 
 # timing repair at both corners
@@ -197,18 +239,7 @@ report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance sl
 
 # port registers against the mean arrival
 lassign [::clock_arrival::measure clk] name arrivals means
-set inputs {}
-foreach port [all_inputs -no_clocks] {
-  if {[get_full_name $port] ne "scan_en"} {
-    lappend inputs $port
-  }
-}
-set port_registers {}
-foreach cell [concat \
-  [get_fanout -from $inputs -flat -endpoints_only -only_cells -trace_arcs enabled] \
-  [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells -trace_arcs enabled]] {
-  dict set port_registers [get_full_name $cell] 1
-}
+set port_registers [port_registers]
 foreach corner {slow fast} {
   set mean [dict get $means $corner]
   set worst 0.0
