@@ -55,6 +55,21 @@ if {!$tree_dummy_loads} {
 }
 clock_tree_synthesis {*}$tree_options
 
+# delay buffers
+# The latency balancer pads with chains of the root's cell, which run in idle
+# ahead of every gate. A link that drives only the next buffer needs no more
+# than the smallest buffer (0.08 mW of the partition's idle tree).
+set delay_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set resized 0
+foreach inst [$block getInsts] {
+  if {[string match delaybuf* [$inst getName]]
+      && [llength [[[$inst findITerm Y] getNet] getITerms]] == 2} {
+    $inst swapMaster $delay_buffer
+    incr resized
+  }
+}
+puts "cts: $resized delay buffers sized down"
+
 # The partition pins go back on the clock port's net before the timer reads
 # the netlist again, and the feed is then built with the resizer's buffers.
 set port_net [[$block findBTerm clk] getNet]
