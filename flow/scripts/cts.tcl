@@ -55,20 +55,6 @@ if {!$tree_dummy_loads} {
 }
 clock_tree_synthesis {*}$tree_options
 
-# delay buffers
-# The latency balancer pads with chains of the root's cell, which run in idle
-# ahead of every gate. A link that drives only the next buffer needs no more
-# than the smallest buffer (0.08 mW of the partition's idle tree).
-set delay_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set resized 0
-foreach inst [$block getInsts] {
-  if {[string match delaybuf* [$inst getName]]
-      && [llength [[[$inst findITerm Y] getNet] getITerms]] == 2} {
-    $inst swapMaster $delay_buffer
-    incr resized
-  }
-}
-puts "cts: $resized delay buffers sized down"
 
 # The partition pins go back on the clock port's net before the timer reads
 # the netlist again, and the feed is then built with the resizer's buffers.
@@ -78,6 +64,92 @@ foreach pin $partition_pins {
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# delay buffers
+# The latency balancer pads with chains of the root's cell, which run in idle
+# ahead of every gate. A link that drives only the next buffer is sized down
+# to the smallest buffer, and each chain then loses links from its head until
+# its end is back within 8 ps of the delay that the balancer gave it.
+proc chain_ends {block} {
+  set ends {}
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf* [$inst getName]]} {
+      continue
+    }
+    set next [[$inst findITerm Y] getNet]
+    set chained 0
+    foreach iterm [$next getITerms] {
+      if {[$iterm isOutputSignal] || ![string match delaybuf* [[$iterm getInst] getName]]} {
+        continue
+      }
+      set chained 1
+    }
+    if {!$chained} {
+      lappend ends [$inst getName]
+    }
+  }
+  return $ends
+}
+proc link_arrival {name} {
+  sta::worst_slack_cmd max
+  set pin [get_pins $name/Y]
+  dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow
+}
+set ::clock_tree_built 1
+set balanced {}
+foreach name [chain_ends $block] {
+  dict set balanced $name [link_arrival $name]
+}
+set delay_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set resized 0
+foreach inst [$block getInsts] {
+  if {[string match delaybuf* [$inst getName]]
+      && [llength [[[$inst findITerm Y] getNet] getITerms]] == 2} {
+    $inst swapMaster $delay_buffer
+    incr resized
+  }
+}
+estimate_parasitics -placement
+set removed 0
+for {set round 0} {$round < 12} {incr round} {
+  set heads {}
+  dict for {name arrival} $balanced {
+    if {[link_arrival $name] - $arrival < 8e-12} {
+      continue
+    }
+    # the chain's head is the first link whose input does not come from a delay buffer
+    set inst [$block findInst $name]
+    while 1 {
+      set driver [[[$inst findITerm A] getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match delaybuf* [[$driver getInst] getName]]} {
+        break
+      }
+      set inst [$driver getInst]
+    }
+    if {[$inst getName] ne $name} {
+      dict set heads [$inst getName] 1
+    }
+  }
+  if {![dict size $heads]} {
+    break
+  }
+  foreach name [dict keys $heads] {
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  estimate_parasitics -placement
+}
+puts "cts: $resized delay buffers sized down, $removed removed"
 report_cts
 report_clock_latency -clocks clk
 report_clock_skew -setup
@@ -174,11 +246,12 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# early port registers
+# port registers against the mean
 # The builder balances a clock gate with few registers coarsely, and such a
 # branch of port registers came 70 ps ahead of the mean, where sign-off allows
 # 30. Each branch more than 15 ps early at the slow corner gets a buffer at the
-# head of its net, one round at a time.
+# head of its net, and one more than 15 ps late loses the delay buffer that
+# drives it, one round at a time.
 proc port_registers {} {
   set inputs {}
   foreach port [all_inputs -no_clocks] {
@@ -198,13 +271,23 @@ set port_registers [port_registers]
 for {set round 0} {$round < 8} {incr round} {
   lassign [::clock_arrival::measure clk] name arrivals means
   set early {}
+  set late {}
   dict for {pin corners} $arrivals {
-    if {[dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]
-        && [dict get $corners slow] < [dict get $means slow] - 15e-12} {
-      dict set early [get_full_name [get_nets -of_objects $pin]] 1
+    if {![dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]} {
+      continue
+    }
+    set offset [expr {[dict get $corners slow] - [dict get $means slow]}]
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if {$offset < -15e-12} {
+      dict set early $net 1
+    } elseif {$offset > 15e-12} {
+      set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
+      if {[llength $driver] && [string match delaybuf* [get_full_name $driver]]} {
+        dict set late [get_full_name $driver] 1
+      }
     }
   }
-  if {![dict size $early]} {
+  if {![dict size $early] && ![dict size $late]} {
     break
   }
   foreach net [dict keys $early] {
@@ -212,7 +295,20 @@ for {set round 0} {$round < 8} {incr round} {
       -load_pins [get_pins -of_objects [get_nets $net] -filter "direction == input"] \
       -buffer_name early_clk_buffer -net_name early_clk
   }
-  puts "cts: round [expr {$round + 1}], a buffer on [dict size $early] early clock nets"
+  foreach name [dict keys $late] {
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  puts "cts: round [expr {$round + 1}], a buffer on [dict size $early] early clock nets, [dict size $late] delay buffers removed"
   estimate_parasitics -placement
 }
 puts "cts: before repair, setup [format %.1f [func_setup_slack]] ps, hold [format %.1f [worst_slack -min]] ps"
