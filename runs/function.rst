@@ -4,9 +4,12 @@ Function runs
 The bench and the reference model were written from the interface specification. All twelve runs pass
 on the RTL at both levels (``signoff run signoff/idir.toml --only lock,design,bench`` and the same for
 ``signoff/idir_bank.toml``, where the partitions are tested where they stand, as ``dut.u_bank0`` to
-``dut.u_bank3``). The twelve runs take 4.0 s of simulator CPU time together, as Verilator reports it in
-``signoff run signoff/idir.toml --only bench`` (3.7 s before the phases below were added), and the bench
-check with its build took 110 s (102 s before).
+``dut.u_bank3``). The figures below come from ``signoff run signoff/idir.toml --only
+lock,design,bench,coverage,mutants -j 4`` and the same for ``signoff/idir_bank.toml``, run on 21 December
+2026 on the RTL with clock gates for the registers that ran free, once with the bench as it was and once
+with the credit phase of ``+test=bist`` described below. The twelve runs take 5.0 to 5.7 s of simulator CPU
+time together in these runs, as Verilator reports it (4.0 s on the RTL before the clock gates), and the
+bench check with its build took 134 to 241 s on a machine shared with flow runs (110 s before).
 
 .. list-table::
    :header-rows: 1
@@ -24,27 +27,39 @@ check with its build took 110 s (102 s before).
      - 6 (5 on one phase)
      - at most 7
    * - lines covered, top
-     - ``signoff run signoff/idir.toml --only coverage``
-     - 99.7% (707 of 709)
+     - ``--only coverage`` at the top
+     - 99.7% (725 of 727)
      - at least 90%
    * - branches covered, top
      - same run
-     - 99.7% (314 of 315)
+     - 99.0% (310 of 313)
      - at least 90%
    * - lines covered, partition
-     - ``signoff run signoff/idir_bank.toml --only coverage``
-     - 99.4% (354 of 356)
+     - ``--only coverage`` at the partition
+     - 99.5% (372 of 374)
      - at least 90%
    * - branches covered, partition
      - same run
-     - 99.3% (136 of 137)
+     - 99.3% (134 of 135)
      - at least 90%
 
-At both levels the only code not reached is the March's read compare and the fail bit it sets
-(``rtl/idir_march.sv``, lines 109 and 110). It needs a macro that reads back another value than was
-written, and the macro models have no faults. Before ``+test=reset_tap`` went through Pause-IR, Pause-DR,
-both Exit2 states and scans that leave Capture at once, the top stood at 99.2% of lines (703 of 709) and
-94.6% of branches (298 of 315) on the same RTL.
+At both levels the March's read compare and the fail bit it sets are not reached (``rtl/idir_march.sv``,
+lines 109 and 110). It needs a macro that reads back another value than was written, and the macro models
+have no faults. At the top, two branches of the new clock-gated registers are not reached either: the arm
+of ``priority_mask`` in ``rtl/idir_bank_arbiter.sv`` (line 73) and of ``bist_fail_tck`` in
+``rtl/idir_bist_control.sv`` (line 182) that keeps the register's value. Each register is clocked only
+when its gate enable, which is exactly the condition of the other arms, is high, so the arm that keeps the
+value is taken only while ``scan_en`` holds every gate open.
+
+The first run on the clock-gated RTL left the probe queue's clear of its outstanding count
+(``rtl/idir_probe_queue.sv``, lines 109 and 110) unreached as well, at 99.4% of lines (723 of 727) and
+98.7% of branches (309 of 313). The clear now runs only when the gate opens with ``core_dir_ready`` low and
+a count that is not zero, which needs a core that still owes a credit when a BIST run takes the directory
+away. ``+test=bist`` now ends with such a run. Core 5 is set to one credit, acknowledges a probe, keeps its
+credit back until ``core_dir_ready`` falls and then drops it, and after the run an own request to a line
+that core 5 holds must send it a probe within 40 cycles. Two copies of the RTL, one without the gate term
+``!directory_ready && outstanding != '0`` and one without the clear, fail the run ("core 5 got 0 probes
+after BIST dropped its owed credit, expected 1", then the drain limit), and the RTL passes it.
 
 Mutants
 -------
@@ -55,40 +70,48 @@ Mutants
    * - draw
      - first run
      - first set of phases
-     - current RTL, first set
-     - current RTL, second set
+     - TAP synchronizer, first set
+     - TAP synchronizer, second set
+     - clock gates
      - bar
    * - partition, all modules
      - 20 of 30
      - 29 of 30
      - not run
      - not run
+     - 29 of 30
      - 26
    * - partition, control logic
      - 19 of 20
      - 20 of 20
      - not run
      - not run
+     - 20 of 20
      - 14
    * - top, all modules
      - 22 of 30
      - 26 of 30
      - 27 of 30
      - 28 of 30
+     - 26 of 30
      - 26
    * - top, control logic
      - 19 of 20
      - 19 of 20
      - 19 of 20
      - 19 of 20
+     - 19 of 20
      - 14
 
-The last two columns come from ``signoff run signoff/idir.toml --only mutants`` on the RTL with the
-TAP's asynchronous reset synchronizer, once with the bench before the second set of phases and once with
-it. Both runs drew the same 52 mutants, and no verdict changed apart from the survivor that the second
-set catches. The change of the synchronizer moved the draw. The earlier survivors in ``changed_ways``
-and in the old synchronizer left it, and a survivor in the new synchronizer and a caught mutant came in,
-so 26 of 30 became 27 of 30 with the same bench.
+The last column holds for both runs on the clock-gated RTL, whose draws are the same with either bench.
+The two TAP synchronizer columns come from ``signoff run signoff/idir.toml --only mutants`` on the RTL
+with the TAP's asynchronous reset synchronizer, before and after the second set of phases below, which
+drew the same 52 mutants. The clock gates moved the draw again, and five drawn mutants were replaced. Four
+of them sit in the new gating logic. At the partition, the probe buffer's entry load with ``push`` stuck
+at 1 was proved to change no output, and the same load with its count compare stuck at 1 was set aside by
+the command's rule, unproved. At the top, the clock-gate enable of ownership entry 29 and the load of the
+configuration decoder's ``inject_first`` under its new register gate were proved to change no output. The
+fifth, the probe-pending term of bank 1 with ``allocate_hit`` stuck at 1, was set aside.
 
 The first survivors were priority encoders of the tag lookup whose lowest-index rules no test reached,
 the SEC-DED decoder's syndrome compare (single errors at few positions), ECC off with a double error,
@@ -98,12 +121,12 @@ code positions, double hits and two bad ways in one set for all 28 way pairs, vi
 recovery ahead of an own request in every bank, exact round-robin order with four banks presenting at
 once, and 32 pending slots in use at once.
 
-The second set answers two survivors.
+The second set answered two survivors of the TAP synchronizer RTL.
 
 * Bank 2's ``empty`` without its queue term (``head_valid`` stuck at 0 in the queue's ``empty``). The
   BIST control first samples ``quiet`` one cycle after the ports close, so the mutant shows only when a
   request reaches an idle bank at the closing edge and waits there for the late issue phase.
-  ``+test=bist`` now finds the issue phase from an own request's lookup latency (6 cycles on the late
+  ``+test=bist`` finds the issue phase from an own request's lookup latency (6 cycles on the late
   phase), shifts the start level in, and holds the TAP in Pause-DR until the third ``clk`` edge after
   Update-DR falls on that phase. An own request on bank 2 is presented for exactly that edge, and the run
   checks that it was the last request taken and that its probe came 6 cycles after it. With the mutant,
@@ -112,53 +135,86 @@ The second set answers two survivors.
 * ``changed_ways`` in bank 1 with ``result_way[0]`` stuck at 0. Yosys unrolls the way loop, and the
   mutated term is way 4's ``!result_way[0]``, so a recovery of way 5 also forwards way 4 from the tag
   write register. That copy differs from the macro only after an injection, because the flips are
-  applied at the macro input and not in the write register. ``+test=same_set`` now gives both ways of a
+  applied at the macro input and not in the write register. ``+test=same_set`` gives both ways of a
   pair bad parity and arms an injection that turns the even way valid (tag 0, good parity). A fill then
   recovers the even way, whose write takes the injection, recovers the odd way in the next slot, and in
   the slot after that reads the even way from the macro, finds it valid and takes the odd way. A fill
   with only the odd way enabled back-invalidates that line. With the mutant the first fill takes the
-  even way, and the back-invalidation never comes. The phase runs for every pair in all four banks. The
-  RTL change of the TAP's reset synchronizer moved the draw, so this mutant is no longer among the 30,
-  and its kill was shown with the mutated netlist of the earlier draw (``+test=same_set`` fails, and
-  passes with no mutant on).
+  even way, and the back-invalidation never comes. The phase runs for every pair in all four banks. Its
+  kill was shown with the mutated netlist of an earlier draw.
 
-Survivors left, with the reason that no sequence at the ports can tell each from the design:
+Survivors on the clock-gated RTL, with the reason that no sequence at the ports can tell each from the
+design:
 
-* ``finish`` of the BIST control without its state term (``state == STATE_RUN`` stuck at 1). ``finish``
-  steers the state machine only in ``STATE_RUN``, where the term is 1 anyway, and loads ``fail``.
-  Outside ``STATE_RUN`` it is high only while ``queue_done`` and every ``bank_bist_done`` still hold from
-  the last run, and it then reloads the values that ``fail`` already holds. A March sets its fail bits
-  no later than the edge that sets its done, checks no read after that (the sweep only writes), and
-  clears both on a new start. At the launch edge the old values are loaded once more, and from the next
-  edge ``queue_done`` is low until the new March ends in ``STATE_RUN``. The mutant is equivalent
+* Partition: the probe-pending bit of a presence word with its own-hit term stuck at 1 (``is_own && hit``
+  in ``result_pending`` of ``rtl/idir_tag_lookup.sv``, line 272). Every fill and every evict hit then
+  writes the bit as 1. The bit is advisory, and the pending table alone decides slot allocation, replay,
+  victim choice and grant order. The bit's only load is the presence write data. When the word is read
+  back the decoder's copy of the bit (``unused_pending``) drives nothing, the holder update and the
+  forwarding paths take bits 23:0, and the partner way is written back as it was read. The check bits
+  differ with the bit, but SEC-DED is linear, so with injected flips the syndrome, the overall parity and
+  the corrected holders are the same for both words, and with ``ECC_ENABLE`` at 0 the holders are used as
+  read. March C- writes every word before it reads any. The proof cuts the macros out, so their write
+  data counts as an output, and the set-aside rule covers idle pins and unused reads but not the data
+  of a write. A copy of the RTL with the mutation passes all twelve runs. The partition's earlier draw
+  set it aside, and at the top the same term stuck at 1 by ``allocate_hit`` alone, which reaches no
+  macro, is set aside now.
+* Top: ``init_done`` of bank 0 without its ``sweep_request`` term (``rtl/idir_bank_bist.sv``, line 64).
+  Bank 0's ``init_done`` then rises during reset and in the first cycle after it instead of after the
+  sweep. Its only loads are the top's ``directory_ready``, which is registered from the AND of all four
+  partitions' ``init_done``, and the partition's own accept and issue enables. The other three partitions
+  leave reset in the same cycle and hold their ``init_done`` low in those cycles, so the AND does not
+  change, and ``req_valid`` reaches the partition only through the top's ``port_open``, which needs
+  ``directory_ready``. The queue is empty in those cycles. A copy of the RTL with the term removed in all
+  four partitions fails the runs tried (``workload``, ``bist``, ``reset_clk`` and ``reset_tap``, with
+  "core_dir_ready rose 4 cycles after reset"), which a mutant in one partition cannot do.
+* Top: bank 1's March with the reset of its ``check`` register inverted (``rtl/idir_march.sv``, line 89).
+  ``check`` is then held at 0 outside reset, so bank 1 compares no read, while ``check_final`` and
+  ``done`` are unchanged. The fail bits are 0 in every run anyway, because the March reads back what it
+  wrote, so only a macro fault would show the mutant, which the RTL bench cannot make. This is the same
+  reason as for the March lines that coverage does not reach.
+* Top: ``finish`` of the BIST control without its state term (``state == STATE_RUN`` stuck at 1).
+  ``finish`` steers the state machine only in ``STATE_RUN``, where the term is 1 anyway, and loads
+  ``fail``. Outside ``STATE_RUN`` it is high only while ``queue_done`` and every ``bank_bist_done`` still
+  hold from the last run, and it then reloads the values that ``fail`` already holds. A March sets its
+  fail bits no later than the edge that sets its done, checks no read after that (the sweep only writes),
+  and clears both on a new start. At the launch edge the old values are loaded once more, and from the
+  next edge ``queue_done`` is low until the new March ends in ``STATE_RUN``. The mutant is equivalent
   whatever the macros return.
-* The ``tck`` side reset synchronizer of the BIST control with its first stage inverted
-  (``u_bist_control.u_trst_sync.first``). Its output, which only resets ``bist_fail_tck``, is low from
-  the second ``tck`` edge after ``trst_n`` rises, so ``bist_fail_tck`` stays at 0 apart from at most one
-  load of ``fail``. In the design that register copies
-  ``fail``, which is 0 in every run because the March reads back what it wrote. The macro models have
-  no faults, and no port reaches a macro while BIST owns it, because the ports are closed and the macro
-  inputs are switched to the March. A macro fault would show the mutant, and the RTL bench cannot make
-  one. The earlier draw's stuck-at-0 survivor of the same synchronizer has the same reason.
-* The clock-gate enable of pending slot 36 with its slot compare stuck at 1 (``g_slot[36].u_gate.enable``
-  follows ``own_lookup``). It clocks slot 36's set, way, hit and tag on every own lookup, but they are
-  read only through ``slot_valid[36]``, which is never set. A lookup takes the lowest free slot when it
-  issues, and at most 34 slots are then valid: the 32 ownership entries (a slot whose release reaches
-  the partition one cycle after its entry is freed still counts within the 32, because the table can
-  allocate in that cycle only an entry that was free before it) and the two messages in the result stage, check stage
-  or probe buffer that ``room`` allows beside the issuing lookup. Slots 35 to 39 are never chosen.
+* Top: the ``tck`` side reset synchronizer of the BIST control with its first stage inverted
+  (``u_bist_control.u_trst_sync.first``). Its output, which only resets ``bist_fail_tck``, is low from the
+  second ``tck`` edge after ``trst_n`` rises, so ``bist_fail_tck`` stays at 0 apart from at most one load
+  of ``fail``. In the design that register copies ``fail``, which is 0 in every run because the March
+  reads back what it wrote. The macro models have no faults, and no port reaches a macro while BIST owns
+  it, because the ports are closed and the macro inputs are switched to the March.
+* Top, control logic: the clock-gate enable of pending slot 36 with its slot compare stuck at 1
+  (``g_slot[36].u_gate.enable`` follows ``own_lookup``). It clocks slot 36's set, way, hit and tag on
+  every own lookup, but they are read only through ``slot_valid[36]``, which is never set. A lookup takes
+  the lowest free slot when it issues, and at most 34 slots are then valid: the 32 ownership entries (a
+  slot whose release reaches the partition one cycle after its entry is freed still counts within the 32,
+  because the table can allocate in that cycle only an entry that was free before it) and the two
+  messages in the result stage, check stage or probe buffer that ``room`` allows beside the issuing
+  lookup. Slots 35 to 39 are never chosen.
 
-The earlier draw's survivor in the probe-pending bit of a presence word (``result_pending``) is now set
-aside by the command's rule, since no output reads it.
+The top's draw stands at the bar (26 of 30). Four of its survivors need a macro fault or more than the
+design's 35 pending slots in use, and the fifth needs the partitions to leave reset in different cycles.
+
+Error injection in the next issue slot
+--------------------------------------
+
+The interface states that injected flips are made at the write port only, so a lookup to the same set in
+the next issue slot takes the word forwarded from the write, without the flips, and writes its own result
+over them. ``+test=config`` checks this in every bank, for both ways of a pair and for tag and presence
+words. An injection is taken by a fill miss, a request to the line is accepted within 2 cycles of the
+fill so that it issues in the next slot, and its probes must be those of the word as written before the
+flips. An own request more than 12 cycles later must then find the word clean. Copies of the RTL that
+forward the flipped word to the next lookup (on the tag path, or on both paths), or that flip the next
+write again, fail that run with probes that no round explains, and the RTL passes it.
 
 Not checked
 -----------
 
-Error injection is checked only with the next lookup to the set at least 12 cycles after the corrupting
-write, and every injecting phase waits that long. A lookup in the next issue slot takes the forwarded
-word, which the flips do not reach. A directed sequence run outside the bench (a fill hit whose write
-spoils the line's tag parity, then an own request to the line two cycles later) showed the own request
-hitting the line and probing its holders, where the in-order outcome of the interface was a set probe
-and an own round with no holders. The interface now states that the flips are made at the write port only
-and are seen only by a lookup that reads the set from the macro, with 12 cycles between the corrupting
-write and the next request to the set. The bench does not yet check the forwarded case against that rule.
+The mutated copies named above were built and run outside ``signoff`` (Verilator, the same twelve runs),
+with each change in all copies of the module, so they show what a run catches and not the command's
+verdict. The three copies for the next-slot injection were built from the RTL before the clock gates,
+whose partition files differ from the current ones only by those changes.

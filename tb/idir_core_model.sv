@@ -59,6 +59,7 @@ package idir_core_pkg;
     int ack_delay_min;
     int ack_delay_max;
     int credit_lag_max;
+    bit credits_held;
     bit paused;
 
     int received;
@@ -74,6 +75,7 @@ package idir_core_pkg;
       ack_delay_min = 1;
       ack_delay_max = 16;
       credit_lag_max = 3;
+      credits_held = 0;
       paused = 0;
       received = 0;
       acked = 0;
@@ -210,7 +212,7 @@ package idir_core_pkg;
         end
       if (ack_taken.exists(edge_number))
         ack_taken.delete(edge_number);
-      if (credit_due.size() > 0 && credit_due[0] <= edge_number) begin
+      if (!credits_held && credit_due.size() > 0 && credit_due[0] <= edge_number) begin
         void'(credit_due.pop_front());
         credit = 1;
         outstanding--;

@@ -1685,6 +1685,55 @@ module idir_tb;
     random_traffic = 0;
     fill_mode = FILL_NONE;
     drain(3000);
+
+    bist_credit_restart(1, 5);
+  endtask
+
+  // A core on one credit keeps it back until core_dir_ready falls for a BIST run, and then drops it. The
+  // count must restart at 0, or the core's next probe never goes out.
+  task automatic bist_credit_restart(int bank, int core);
+    logic [35:0] addr;
+    int received;
+    int waited;
+    addr = address(16'hB900, 8'hB9);
+    configure(REG_CREDITS + core, 28'd1);
+    push(bank, OP_FILL, core, 1, addr);
+    drain(500);
+
+    // own round ends with the credit still owed
+    board.cores[core].credits_held = 1;
+    push(bank, OP_OWN, 0, 0, addr);
+    waited = 0;
+    while (!(l2[bank].idle() && board.settled_directory())) begin
+      edges(1);
+      waited++;
+      if (waited > 500)
+        bench_fail("own round with a held credit did not end");
+    end
+    if (board.cores[core].credit_due.size() != 1)
+      board.error($sformatf("core %0d owes %0d credits before BIST, expected 1", core,
+                            board.cores[core].credit_due.size()));
+
+    bist_start_level(0);
+    bist_running = 1;
+    bist_start_level(1);
+    wait_dir_ready_level(0, 5000, "with a credit owed");
+    board.cores[core].credits_held = 0;
+    wait_dir_ready_level(1, 8000, "after the March with a credit owed");
+    bist_running = 0;
+    check_bist_done("after a run with a credit owed");
+
+    // next probe to the core with no credit returned
+    push(bank, OP_FILL, core, 1, addr);
+    drain(500);
+    received = board.cores[core].received;
+    push(bank, OP_OWN, 0, 0, addr);
+    edges(40);
+    if (board.cores[core].received != received + 1)
+      board.error($sformatf("core %0d got %0d probes after BIST dropped its owed credit, expected 1", core,
+                            board.cores[core].received - received));
+    drain(500);
+    configure(REG_CREDITS + core, 28'd32);
   endtask
 
   // The start level reaches clk through two flops, and the ports close at the third clk edge after the
