@@ -250,8 +250,8 @@ estimate_parasitics -placement
 # The builder balances a clock gate with few registers coarsely, and such a
 # branch of port registers came 70 ps ahead of the mean, where sign-off allows
 # 30. Each branch more than 15 ps early at the slow corner gets a buffer at the
-# head of its net, and one more than 15 ps late loses the delay buffer that
-# drives it, one round at a time.
+# head of its net, and one more than 15 ps late loses the nearest delay buffer
+# up its branch, one round at a time.
 proc port_registers {} {
   set inputs {}
   foreach port [all_inputs -no_clocks] {
@@ -267,50 +267,65 @@ proc port_registers {} {
   }
   return $registers
 }
-set port_registers [port_registers]
-for {set round 0} {$round < 8} {incr round} {
-  lassign [::clock_arrival::measure clk] name arrivals means
-  set early {}
-  set late {}
-  dict for {pin corners} $arrivals {
-    if {![dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]} {
-      continue
-    }
-    set offset [expr {[dict get $corners slow] - [dict get $means slow]}]
-    set net [get_full_name [get_nets -of_objects $pin]]
-    if {$offset < -15e-12} {
-      dict set early $net 1
-    } elseif {$offset > 15e-12} {
-      set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
-      if {[llength $driver] && [string match delaybuf* [get_full_name $driver]]} {
-        dict set late [get_full_name $driver] 1
+proc balance_port_registers {block} {
+  set port_registers [port_registers]
+  for {set round 0} {$round < 8} {incr round} {
+    lassign [::clock_arrival::measure clk] name arrivals means
+    set early {}
+    set late {}
+    dict for {pin corners} $arrivals {
+      if {![dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]} {
+        continue
+      }
+      set offset [expr {[dict get $corners slow] - [dict get $means slow]}]
+      set net [get_full_name [get_nets -of_objects $pin]]
+      if {$offset < -15e-12} {
+        dict set early $net 1
+      } elseif {$offset > 15e-12} {
+        # the nearest delay buffer up the branch
+        set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
+        for {set level 0} {$level < 6 && [llength $driver]} {incr level} {
+          if {[string match delaybuf* [get_full_name $driver]]} {
+            dict set late [get_full_name $driver] 1
+            break
+          }
+          set input [get_pins -quiet [get_full_name $driver]/A]
+          if {![llength $input]} {
+            set input [get_pins -quiet [get_full_name $driver]/CLK]
+          }
+          if {![llength $input]} {
+            break
+          }
+          set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]]
+        }
       }
     }
-  }
-  if {![dict size $early] && ![dict size $late]} {
-    break
-  }
-  foreach net [dict keys $early] {
-    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L \
-      -load_pins [get_pins -of_objects [get_nets $net] -filter "direction == input"] \
-      -buffer_name early_clk_buffer -net_name early_clk
-  }
-  foreach name [dict keys $late] {
-    set inst [$block findInst $name]
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-      if {[$iterm getInst] ne $inst} {
-        $iterm disconnect
-        $iterm connect $input
-      }
+    if {![dict size $early] && ![dict size $late]} {
+      break
     }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
+    foreach net [dict keys $early] {
+      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L \
+        -load_pins [get_pins -of_objects [get_nets $net] -filter "direction == input"] \
+        -buffer_name early_clk_buffer -net_name early_clk
+    }
+    foreach name [dict keys $late] {
+      set inst [$block findInst $name]
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
+    puts "cts: round [expr {$round + 1}], a buffer on [dict size $early] early clock nets, [dict size $late] delay buffers removed"
+    estimate_parasitics -placement
   }
-  puts "cts: round [expr {$round + 1}], a buffer on [dict size $early] early clock nets, [dict size $late] delay buffers removed"
-  estimate_parasitics -placement
 }
+balance_port_registers $block
 puts "cts: before repair, setup [format %.1f [func_setup_slack]] ps, hold [format %.1f [worst_slack -min]] ps"
 
 # timing repair at both corners
@@ -328,6 +343,12 @@ unset_case_analysis [get_ports scan_en]
 # Hold keeps a margin for the routed parasitics and for flat timing, where
 # hold inside a partition reads a few ps worse than alone.
 repair_timing -hold -hold_margin 8 -verbose
+detailed_placement
+
+# Legalizing the repair's buffers moves tree cells, so the port registers are
+# held to the mean once more.
+estimate_parasitics -placement
+balance_port_registers $block
 detailed_placement
 optimize_mirroring
 check_placement -verbose
