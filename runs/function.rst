@@ -9,7 +9,9 @@ lock,design,bench,coverage,mutants -j 4`` and the same for ``signoff/idir_bank.t
 2026 on the RTL with clock gates for the registers that ran free, once with the bench as it was and once
 with the credit phase of ``+test=bist`` described below. The twelve runs take 5.0 to 5.7 s of simulator CPU
 time together in these runs, as Verilator reports it (4.0 s on the RTL before the clock gates), and the
-bench check with its build took 134 to 241 s on a machine shared with flow runs (110 s before).
+bench check with its build took 134 to 241 s on a machine shared with flow runs (110 s before). With the
+status checks of the third set (section Mutants) the runs take 6.0 s, from ``signoff run --only
+lock,design,bench,mutants -j 4`` at both levels on the same RTL.
 
 .. list-table::
    :header-rows: 1
@@ -73,12 +75,14 @@ Mutants
      - TAP synchronizer, first set
      - TAP synchronizer, second set
      - clock gates
+     - status checks
      - bar
    * - partition, all modules
      - 20 of 30
      - 29 of 30
      - not run
      - not run
+     - 29 of 30
      - 29 of 30
      - 26
    * - partition, control logic
@@ -87,12 +91,14 @@ Mutants
      - not run
      - not run
      - 20 of 20
+     - 20 of 20
      - 14
    * - top, all modules
      - 22 of 30
      - 26 of 30
      - 27 of 30
      - 28 of 30
+     - 26 of 30
      - 26 of 30
      - 26
    * - top, control logic
@@ -101,9 +107,11 @@ Mutants
      - 19 of 20
      - 19 of 20
      - 19 of 20
+     - 19 of 20
      - 14
 
-The last column holds for both runs on the clock-gated RTL, whose draws are the same with either bench.
+The clock gates column holds for both runs on the clock-gated RTL, whose draws are the same with either
+bench, and the status checks column is the third set below, on the same draws.
 The two TAP synchronizer columns come from ``signoff run signoff/idir.toml --only mutants`` on the RTL
 with the TAP's asynchronous reset synchronizer, before and after the second set of phases below, which
 drew the same 52 mutants. The clock gates moved the draw again, and five drawn mutants were replaced. Four
@@ -143,7 +151,51 @@ The second set answered two survivors of the TAP synchronizer RTL.
   even way, and the back-invalidation never comes. The phase runs for every pair in all four banks. Its
   kill was shown with the mutated netlist of an earlier draw.
 
-Survivors on the clock-gated RTL, with the reason that no sequence at the ports can tell each from the
+The third set answered the five survivors of the top's draw on the clock-gated RTL and adds checks of
+the TAP-visible status in every step of a run. ``+test=bist`` reads ``BIST_STATUS`` after reset, before any
+run, and expects done 0. It then runs one more BIST whose drain is held, because bank 3 keeps
+``bank_grant_ready`` low while a second own round waits behind its grant. While the drain waits, the run
+checks that ``core_dir_ready`` stays high, ``bank_req_ready`` is 0, a fill presented on bank 0 is not taken,
+done reads 0 and ``BIST_START`` captures 1. During the March it reads done 0 again, resets the TAP with
+``tms`` high and checks that ``BIST_START`` then captures 0 and that the run still ends, at least 2,816
+cycles after the directory went away, with done 1 and no fail bit. The held fill must be taken after
+the run. ``+test=reset_tap`` now holds ``tms`` low at the first two ``tck`` edges after ``trst_n`` rises and
+high at the third, so a controller that follows ``tms`` one edge early leaves Test-Logic-Reset and misses
+the IDCODE read that follows. A copy of the RTL whose start does not clear done fails ``+test=bist``
+("BIST done is 1 after a start, while the drain waits"), and a copy whose ``trst_n`` synchronizer has one
+stage fails ``+test=reset_tap`` ("IDCODE 00000000 after trst_n with tms low at its release"). The bench
+before these checks passes all twelve runs on both copies, and the RTL passes the new checks.
+
+None of the five survivors is caught by them. Three of them change only what the fail bits show, and
+a fail bit needs a macro that reads back another value than was written. To show this, a local copy of
+the macro model that reads bit 0 of address 0x5a as 1 in every ``fakeram_256x64`` was built with the
+command's mutant bench and run with ``+test=bist``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - fail bits after ``trst_n`` during the March, faulty model
+     - fail bits and run, fault-free model
+   * - none
+     - 00ffffffff
+     - 0, pass
+   * - 8, ``finish`` without ``state == STATE_RUN``
+     - 00ffffffff
+     - 0, pass
+   * - 21, ``u_bist_control.u_trst_sync.first`` inverted
+     - 0, and the run passes
+     - 0, pass
+   * - 30, bank 1's March ``check`` reset inverted
+     - 00ffff00ff
+     - 0, pass
+
+The bench's own check of the fail bits after every run (``check_bist_done``) catches 21 and 30 as soon
+as a macro fails, and reads them after ``trst_n`` as the Interface document asks. No sequence at the ports
+makes a macro fail. The Interface document, section TAP and memory BIST, closes the bank ports and drains
+every queue, pipeline and table before the March, and its section Configuration keeps the writes of the
+sweep and of BIST out of error injection, so only the March itself writes the macros it reads. The
+survivors on the clock-gated RTL, with the reason that no sequence at the ports can tell each from the
 design:
 
 * Partition: the probe-pending bit of a presence word with its own-hit term stuck at 1 (``is_own && hit``
@@ -159,45 +211,56 @@ design:
   of a write. A copy of the RTL with the mutation passes all twelve runs. The partition's earlier draw
   set it aside, and at the top the same term stuck at 1 by ``allocate_hit`` alone, which reaches no
   macro, is set aside now.
-* Top: ``init_done`` of bank 0 without its ``sweep_request`` term (``rtl/idir_bank_bist.sv``, line 64).
+* Top, 16: ``init_done`` of bank 0 without its ``sweep_request`` term (``rtl/idir_bank_bist.sv``, line 64).
   Bank 0's ``init_done`` then rises during reset and in the first cycle after it instead of after the
-  sweep. Its only loads are the top's ``directory_ready``, which is registered from the AND of all four
-  partitions' ``init_done``, and the partition's own accept and issue enables. The other three partitions
-  leave reset in the same cycle and hold their ``init_done`` low in those cycles, so the AND does not
-  change, and ``req_valid`` reaches the partition only through the top's ``port_open``, which needs
-  ``directory_ready``. The queue is empty in those cycles. A copy of the RTL with the term removed in all
-  four partitions fails the runs tried (``workload``, ``bist``, ``reset_clk`` and ``reset_tap``, with
+  sweep, and its request queue raises its own ``req_ready`` for one cycle. Its loads are the top's
+  ``directory_ready``, which is registered from the AND of all four partitions' ``init_done``, and the
+  partition's own accept and issue enables. The specification (section Reset) feeds one synchronized
+  ``rst_n`` to all four partitions, so the other three leave reset in the same cycle and hold their
+  ``init_done`` low in those cycles, and the AND does not change. The Interface document (section Reset,
+  ``rst_n`` alone) opens the bank ports only when all four sweeps have ended, and ``bank_req_ready`` and
+  ``req_valid`` pass the top's ``port_open``, which needs ``directory_ready`` (specification, section
+  Request path). The queue is empty in those cycles. A BIST run drops ``init_done`` through the March
+  enable, which the mutation leaves in place. A copy of the RTL with the term removed in all four
+  partitions fails the runs tried (``workload``, ``bist``, ``reset_clk`` and ``reset_tap``, with
   "core_dir_ready rose 4 cycles after reset"), which a mutant in one partition cannot do.
-* Top: bank 1's March with the reset of its ``check`` register inverted (``rtl/idir_march.sv``, line 89).
-  ``check`` is then held at 0 outside reset, so bank 1 compares no read, while ``check_final`` and
-  ``done`` are unchanged. The fail bits are 0 in every run anyway, because the March reads back what it
-  wrote, so only a macro fault would show the mutant, which the RTL bench cannot make. This is the same
-  reason as for the March lines that coverage does not reach.
-* Top: ``finish`` of the BIST control without its state term (``state == STATE_RUN`` stuck at 1).
+* Top, 30: bank 1's March with the reset of its ``check`` register inverted (``rtl/idir_march.sv``, line
+  89). ``check`` is then held at 0 outside reset, so bank 1 compares no read, while ``check_final`` and
+  ``done`` are unchanged. With fault-free macros the fail bits are 0 in every run, so only a macro fault
+  shows the mutant (table above). This is the same reason as for the March lines that coverage does not
+  reach.
+* Top, 8: ``finish`` of the BIST control without its state term (``state == STATE_RUN`` stuck at 1).
   ``finish`` steers the state machine only in ``STATE_RUN``, where the term is 1 anyway, and loads
   ``fail``. Outside ``STATE_RUN`` it is high only while ``queue_done`` and every ``bank_bist_done`` still
   hold from the last run, and it then reloads the values that ``fail`` already holds. A March sets its
   fail bits no later than the edge that sets its done, checks no read after that (the sweep only writes),
   and clears both on a new start. At the launch edge the old values are loaded once more, and from the
-  next edge ``queue_done`` is low until the new March ends in ``STATE_RUN``. The mutant is equivalent
-  whatever the macros return.
-* Top: the ``tck`` side reset synchronizer of the BIST control with its first stage inverted
+  next edge ``queue_done`` is low until the new March ends in ``STATE_RUN``. Done, the ports and the
+  directory ready follow the state alone, so the new status reads in every step of a run see no
+  difference. The mutant is equivalent whatever the macros return, and the faulty-macro run above reads
+  the same fail bits with it as with the RTL.
+* Top, 21: the ``tck`` side reset synchronizer of the BIST control with its first stage inverted
   (``u_bist_control.u_trst_sync.first``). Its output, which only resets ``bist_fail_tck``, is low from the
   second ``tck`` edge after ``trst_n`` rises, so ``bist_fail_tck`` stays at 0 apart from at most one load
-  of ``fail``. In the design that register copies ``fail``, which is 0 in every run because the March
-  reads back what it wrote. The macro models have no faults, and no port reaches a macro while BIST owns
-  it, because the ports are closed and the macro inputs are switched to the March.
-* Top, control logic: the clock-gate enable of pending slot 36 with its slot compare stuck at 1
+  of ``fail``. The TAP's own synchronizer is a separate instance and is untouched, so the controller, the
+  instruction and the start level behave as in the design, including the first ``tck`` edges after
+  ``trst_n`` that ``+test=reset_tap`` now checks. In the design ``bist_fail_tck`` copies ``fail``, which is
+  0 with fault-free macros, so the status read after ``trst_n`` during the March shows the mutant only
+  when a macro fails (table above).
+* Top, control logic, 105: the clock-gate enable of pending slot 36 with its slot compare stuck at 1
   (``g_slot[36].u_gate.enable`` follows ``own_lookup``). It clocks slot 36's set, way, hit and tag on
-  every own lookup, but they are read only through ``slot_valid[36]``, which is never set. A lookup takes
-  the lowest free slot when it issues, and at most 34 slots are then valid: the 32 ownership entries (a
-  slot whose release reaches the partition one cycle after its entry is freed still counts within the 32,
-  because the table can allocate in that cycle only an entry that was free before it) and the two
-  messages in the result stage, check stage or probe buffer that ``room`` allows beside the issuing
-  lookup. Slots 35 to 39 are never chosen.
+  every own lookup, but they are read only through ``slot_valid[36]``. An own lookup allocates the lowest
+  free slot, so slot 36 is allocated only while slots 0 to 35 are all held, which would put 37 in use.
+  The specification (section Pending table) bounds the slots in use at 35 of 40: at most 32 held by
+  rounds in the ownership table and at most 3 by messages between edge 2 and the arbiter, because a
+  lookup issues only while the skid buffer has room for every lookup in flight. A slot whose release
+  reaches the partition one cycle after its entry is freed still counts within the 32, because the table
+  can allocate in that cycle only an entry that was free before it. ``+test=ordering`` holds 35 of bank 2's
+  slots at once, which is the bound, and slots 35 to 39 are never chosen.
 
-The top's draw stands at the bar (26 of 30). Four of its survivors need a macro fault or more than the
-design's 35 pending slots in use, and the fifth needs the partitions to leave reset in different cycles.
+The top's draw stands at the bar (26 of 30). Three of its survivors need a macro fault, one needs more
+than the design's 35 pending slots in use, and one needs the partitions to leave reset in different
+cycles.
 
 Error injection in the next issue slot
 --------------------------------------
@@ -218,3 +281,7 @@ The mutated copies named above were built and run outside ``signoff`` (Verilator
 with each change in all copies of the module, so they show what a run catches and not the command's
 verdict. The three copies for the next-slot injection were built from the RTL before the clock gates,
 whose partition files differ from the current ones only by those changes.
+
+The faulty macro model of the third set and its two copies of the RTL were built outside ``signoff`` in
+the same way. The model reads one bit wrong at one address, and it was run only with ``+test=bist`` on the
+command's mutant bench of this draw. Coverage was not run again with the third set.

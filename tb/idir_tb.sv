@@ -1623,6 +1623,9 @@ module idir_tb;
     logic [40:0] status;
     longint fell;
     check_idcode("after reset");
+    bist_status(status);
+    if (status[40] !== 1'b0)
+      board.error($sformatf("BIST done is %b after reset, before any run", status[40]));
 
     // start under traffic, trst_n alone during the March
     random_traffic = 1;
@@ -1686,7 +1689,73 @@ module idir_tb;
     fill_mode = FILL_NONE;
     drain(3000);
 
+    bist_status_steps(3, 0);
     bist_credit_restart(1, 5);
+  endtask
+
+  // Status through the TAP in each step of a run. A grant held on one bank keeps an own round in the
+  // ownership table, so the run waits in its drain with the ports closed until the hold ends.
+  task automatic bist_status_steps(int bank, int other);
+    logic [40:0] status;
+    logic [63:0] result;
+    longint fell;
+    int accepted;
+
+    l2[bank].grant_hold = 1;
+    push(bank, OP_OWN, 0, 0, address(16'hBA00, 8'hBA));
+    push(bank, OP_OWN, 0, 0, address(16'hBA01, 8'hBB));
+    wait_grant_held(bank);
+    edges(20);
+    if (board.settled_directory())
+      board.error("no own round waits behind the held grant");
+
+    // drain held by the grant
+    bist_start_level(0);
+    bist_running = 1;
+    bist_start_level(1);
+    edges(8);
+    accepted = l2[other].accepted_count;
+    push(other, OP_FILL, 2, 0, address(16'hBA02, 8'hBC));
+    edges(60);
+    if (!dir_ready_seen)
+      board.error("core_dir_ready fell before the drain ended");
+    if (bank_req_ready !== '0)
+      board.error($sformatf("bank_req_ready %b after BIST start, while the drain waits", bank_req_ready));
+    bist_status(status);
+    if (status[40] !== 1'b0)
+      board.error($sformatf("BIST done is %b after a start, while the drain waits", status[40]));
+    tap_ir(4'b1000);
+    tap_dr(1, 64'd1, result);
+    if (result[0] !== 1'b1)
+      board.error($sformatf("BIST_START captured %b while a run waits, expected 1", result[0]));
+    if (l2[other].accepted_count != accepted || !l2[other].presenting)
+      board.error($sformatf("bank %0d took a request while BIST held the ports closed", other));
+    if (!dir_ready_seen)
+      board.error("core_dir_ready fell before the drain ended");
+
+    // tms reset during the March
+    l2[bank].grant_hold = 0;
+    wait_dir_ready_level(0, 2000, "after the held grant was taken");
+    fell = edge_count;
+    edges(200);
+    bist_status(status);
+    if (status[40] !== 1'b0)
+      board.error($sformatf("BIST done is %b during the March", status[40]));
+    tap_reset();
+    tap_ir(4'b1000);
+    tap_dr(1, 64'd0, result);
+    if (result[0] !== 1'b0)
+      board.error($sformatf("BIST_START captured %b after a tms reset, expected 0", result[0]));
+    if (dir_ready_seen)
+      board.error("core_dir_ready rose during the March");
+    wait_dir_ready_level(1, 8000, "after a tms reset during the March");
+    if (edge_count - fell < 2560 + 256)
+      board.error($sformatf("directory back %0d cycles after BIST began, before March and sweep", edge_count - fell));
+    bist_running = 0;
+    check_bist_done("after a tms reset during the March");
+    drain(3000);
+    if (l2[other].accepted_count != accepted + 1)
+      board.error($sformatf("bank %0d request held by BIST was not taken after it", other));
   endtask
 
   // A core on one credit keeps it back until core_dir_ready falls for a BIST run, and then drops it. The
@@ -1960,14 +2029,17 @@ module idir_tb;
     #3.1;
     trst_n = 1'b0;
     repeat (3) @(negedge tck);
+
+    // the controller must ignore tms low at the first two edges after the release
     trst_n = 1'b1;
+    tms = 1'b0;
     begin
       bit out;
       tap_step(0, 0, out);
-      tap_step(0, 0, out);
+      tap_step(1, 0, out);
       tap_step(0, 0, out);
     end
-    check_idcode("after trst_n");
+    check_idcode("after trst_n with tms low at its release");
 
     // test-logic reset by tms, then a BIST_START load of 0 has no effect
     tap_ir(4'b0001);
