@@ -13,9 +13,11 @@ set max_layer M7
 set place_density 0.60
 
 # clock tree
-set tree_root BUFx24_ASAP7_75t_L
-set tree_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set tree_dummy_loads 1
+# the partition's small tree, for the same reason: in idle only the part
+# above the gates runs
+set tree_root BUFx6f_ASAP7_75t_L
+set tree_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set tree_dummy_loads 0
 
 # repair
 # A request crosses 150 um of spine into a north partition in about 170 ps.
