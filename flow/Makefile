@@ -57,7 +57,7 @@ endef
 # openroad stage: script, log name
 define openroad_stage
 	@mkdir -p $(LOGS)
-	STAGE=$(2) $(OPENROAD) -log $(LOGS)/$(2).log $(CURDIR)/scripts/$(1).tcl > /dev/null 2> $(LOGS)/$(2).err || { cat $(LOGS)/$(2).err; exit 1; }
+	STAGE=$(2) $(OPENROAD) -log $(LOGS)/$(2).log $(CURDIR)/scripts/$(1).tcl > $(LOGS)/$(2).out 2> $(LOGS)/$(2).err || { cat $(LOGS)/$(2).err; tail -n 3 $(LOGS)/$(2).out; exit 1; }
 	@! grep -E '^\[ERROR' $(LOGS)/$(2).log
 endef
 

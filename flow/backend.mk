@@ -47,7 +47,7 @@ $(BUILD)/$(LEVEL).lef $(foreach corner,$(CORNERS),$(BUILD)/$(LEVEL)_$(corner).li
 	@for corner in $(CORNERS); do \
 	  echo "abstract: $$corner"; \
 	  TIMING_VIEW=1 LIB_CORNER=$$corner STAGE=7_abstract $(OPENROAD) -log $(LOGS)/7_abstract_$$corner.log \
-	    $(CURDIR)/scripts/abstract.tcl > /dev/null 2> $(LOGS)/7_abstract_$$corner.err || { cat $(LOGS)/7_abstract_$$corner.err; exit 1; }; \
+	    $(CURDIR)/scripts/abstract.tcl > $(LOGS)/7_abstract_$$corner.out 2> $(LOGS)/7_abstract_$$corner.err || { cat $(LOGS)/7_abstract_$$corner.err; tail -n 3 $(LOGS)/7_abstract_$$corner.out; exit 1; }; \
 	  ! grep -E '^\[ERROR' $(LOGS)/7_abstract_$$corner.log || exit 1; \
 	done
 

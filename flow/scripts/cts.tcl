@@ -90,10 +90,15 @@ proc chain_ends {block} {
   }
   return $ends
 }
+# A delay buffer serves one clock: clk, or tck at the top.
 proc link_arrival {name} {
   sta::worst_slack_cmd max
   set pin [get_pins $name/Y]
-  dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {[dict size $arrivals] != 1} {
+    error "cts: delay buffer $name is on [dict size $arrivals] clocks"
+  }
+  dict get [lindex [dict values $arrivals] 0] slow
 }
 set ::clock_tree_built 1
 set balanced {}
