@@ -107,3 +107,77 @@ The stage retries such a pin after rerouting its net, but the error reaches Tcl 
 (``DRT-1231``), so the pin was never found and the stage failed. The router's output is now captured and
 searched for the pin, and the ECO stage was run again.
 
+
+Top on the second full pass's views, pins two tracks apart (cut off)
+--------------------------------------------------------------------
+
+The same views, with the floorplan's pin rules changed: neighbouring pins stand two tracks apart, and the
+pins are split into groups by edge and layer (south M7 ``clk``, ``rst_n`` and the 239 ``bank_`` pins; south
+M5 the 577 ``fill_`` inputs; north M7 the 433 ``core_`` pins; north M5 the 577 ``fill_`` outputs; west M6
+the TAP and scan inputs, 46 pins; west M4 the 40 scan outputs). The run,
+``make -C flow finish LEVEL=idir NUM_CORES=8``, reached the ECO stage; the machine was shut down while
+that stage routed, and its build folder was lost with it. The figures below were read from its logs
+before that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - figure
+     - before (run above)
+   * - placement HPWL
+     - 244,134 um
+     - 241,366 um
+   * - partition registers after the top's mean (SS / FF)
+     - +1.4 / +38.6 ps, 9 source buffers
+     - +1.6 / +37.7 ps, 10
+   * - tree, buffers for the 160 ps transition bound
+     - 2,361
+     - 559 at 320 ps
+   * - tree, hold buffers
+     - 679
+     - 798
+   * - tree, setup after repair
+     - -19.4 ps
+     - -15.6 ps
+   * - global route, overflow and usage
+     - 0, 22.30% (M3 39.0%)
+     - 0, 21.3%
+   * - global route after repair, setup / hold
+     - -27.5 / +8.0 ps
+     - -30.0 / +8.0 ps
+   * - detailed route, violations by iteration
+     - 7,681, 1,362, 1,129, 57, 19, 19, 0
+     - 9,362 ... 2
+   * - detailed route, time at 8 threads
+     - 2 h 33 min
+     - about 2 h at 10 threads
+   * - routed, extracted: setup / hold
+     - -8.4 / +4.4 ps
+     - -6.3 / +4.9 ps
+
+The two die-edge markers are gone: with a free track between neighbouring pins the router left no
+violation after the sixth iteration, and no antenna fault. The worst paths after the tree were a probe
+valid from ``u_bank0`` through the top's probe-queue counter (a half-adder ripple) into
+``u_queue7.outstanding`` (-19.4 ps), and ``bank_req_op`` into ``u_bank3/req_valid`` (-9.6 ps, 196 ps of
+slew at the pin against the view's 152.7 ps setup). The partition's request-port budget and the shorter
+input paths of the partition's next pass answer the second; the first is open.
+
+ECO stage and DRT-1231
+~~~~~~~~~~~~~~~~~~~~~~
+
+The failing pin of the first ECO run was read again against the databases of that run before the ECO and
+after its legalization:
+
+- the ECO's edit was one hold buffer (``hold7958`` at 226.584, 197.100 um) and its two nets;
+- the failing pin, ``u_ownership_table.g_entry[21].entry_id[4]/D`` at 163.296, 112.320 um, is on a net
+  (``net3843``) that the ECO did not touch: its route guides were the same before and after the ECO's
+  incremental global route, and its wire was intact;
+- ``pin_access`` on the ECO's legalized database found no pin without an access point.
+
+So no cell that the ECO placed or sized sits where the router cannot reach it; the error comes from the
+detailed router's incremental rip-up on an untouched net, a trap of the tool that its own notes describe
+(an ECO's detailed route stopping with DRT-1231 on nets it did not touch; destroying those nets' wires
+too and routing again). The ECO stage keeps that response: it captures the router's output, finds the
+named pin's net, destroys its wire and routes again. It is the tool's failure, not the layout's; the README lists it as open
+until a routed top passes the ECO stage without the retry.
