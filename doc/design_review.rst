@@ -216,7 +216,8 @@ Murphi models.
        partition takes its request and probe inputs two or three gates from the pin, and the top bounds
        its wires at 160 ps of transition.
      - ``signoff`` check slack at both levels, flat timing script
-     - not yet run on the new partition
+     - partition passes slack on the new budgets (third pass, setup +15.0 ps at SS); the top and flat
+       timing not yet run on it
    * - P2
      - serious
      - 140 partition registers and 975 top registers run on the free clock, so in idle the tree that
@@ -225,7 +226,8 @@ Murphi models.
        partition and 6 top ``clk`` registers stay free (synchronizers, the issue phase and single flops).
        The partition's tree has a ``BUFx6f`` root, small buffers and no dummy loads.
      - ``signoff`` check power with ``-D load=quarter`` and ``-D load=idle``, power ratio script, idle check
-     - not yet run on the new partition
+     - partition: idle 14.6% and quarter load 38.5% of full load (third pass); top and die not yet
+       measured
 
 The remaining bench runs cover no single fault and check the block as a whole: ``+test=reset_tap`` (``trst_n``
 alone in mid-traffic, with a TAP access in the first cycle after it) and ``+test=random +seed=1``. The

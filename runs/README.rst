@@ -162,7 +162,19 @@ the flow in ``flow/``. Overflow is that of global routing and DRC that of the de
      - 16,393 cells, 2,905.3 um2; 628 hold buffers
      - `partition_full_pass.rst`_
 
+   * - partition, third pass (clock gating, small tree, port budgets)
+     - ``idir_bank``
+     - GDS, views, whole sign-off run
+     - +15.0 ps (sign-off, SS)
+     - 0
+     - +4.6 ps (SS)
+     - 0 (17.2% usage)
+     - 0
+     - 15,470 cells, 2,672.5 um2; 276 hold buffers
+     - `partition_third_pass.rst`_
+
 .. _partition_floorplan.rst: partition_floorplan.rst
+.. _partition_third_pass.rst: partition_third_pass.rst
 .. _partition_full_pass.rst: partition_full_pass.rst
 .. _power_ratio_early.rst: power_ratio_early.rst
 .. _top_back_end.rst: top_back_end.rst
@@ -176,7 +188,7 @@ the flow in ``flow/``. Overflow is that of global routing and DRC that of the de
 .. _partition_routed_signoff.rst: partition_routed_signoff.rst
 
 Layout pictures: ``idir_bank_placed.png`` and ``idir_placed.png`` (placement, depth 24), and
-``idir_bank_routed.png`` (the partition's second full pass). The top's outline in the two depth-24 placement
+``idir_bank_routed.png`` (the partition's third pass). The top's outline in the two depth-24 placement
 rows was first given as 394.308 x 206.820 um. The floorplan rule on the depth-24 partition (158.652 x
 99.900 um) gives 398.412 x 207.900 um, a spine of 81.108 um and a channel of 8.100 um, as the floorplan log
 of the later runs shows. The unknown control outputs of the netlist four-state run are traced in
