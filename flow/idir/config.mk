@@ -27,4 +27,10 @@ export SYNTH_HIERARCHICAL = 0
 # keep their written encoding
 export SYNTH_ARGS = -nofsm
 
+# no adder cells: the platform maps counters to HAxp5 ripple chains, which
+# the repair cannot size (the *xp* cells are kept out of its reach), and the
+# probe queues' outstanding counters sat at the end of the worst path after
+# the tree (-77.0 ps); ABC builds them from plain gates instead
+export ADDER_MAP_FILE =
+
 export SYNTH_CANONICALIZE_TCL = $(ROOT)/flow/idir/canonicalize.tcl
