@@ -181,3 +181,68 @@ detailed router's incremental rip-up on an untouched net, a trap of the tool tha
 too and routing again). The ECO stage keeps that response: it captures the router's output, finds the
 named pin's net, destroys its wire and routes again. It is the tool's failure, not the layout's; the README lists it as open
 until a routed top passes the ECO stage without the retry.
+
+Top on the third partition pass's views
+---------------------------------------
+
+The gated RTL, the partition's third pass (158.436 x 99.900 um, mean insertion 279.6 ps at SS) and the
+small top tree (``BUFx6f`` root, ``BUFx4f`` to ``BUFx8``, no dummy loads) were run twice. The die is
+398.196 x 207.900 um (82,785 um2).
+
+The first run stopped at global route. After the tree it read -77.0 ps, and -75.9 ps after global-route
+repair, so the route stage did not start the detailed router. Every worst path ran from a partition's
+``probe_valid`` into a probe queue's outstanding counter, whose increment synthesis had built from the
+platform's half adders::
+
+    477.3  683.5 v u_bank2/probe_valid (idir_bank)
+    ...
+     39.1 1120.8 ^ _19946_/CON (HAxp5_ASAP7_75t_L)
+     49.6 1194.0 ^ _19945_/CON (HAxp5_ASAP7_75t_L)
+     54.7 1268.5 ^ _19944_/CON (HAxp5_ASAP7_75t_L)
+     38.6 1333.0 ^ _19942_/CON (HAxp5_ASAP7_75t_L)
+     51.0 1414.5 ^ _19941_/CON (HAxp5_ASAP7_75t_L)
+           -75.9   slack (VIOLATED)
+
+The ``*xp*`` cells are kept from the repair, so it could neither size nor replace the five ripple stages.
+The same path was the worst after the tree of the earlier run too (-19.4 ps). The top is now synthesized
+without the adder map (``ADDER_MAP_FILE`` empty), and ABC builds the counters from plain gates. The first
+run's global placement had also diverged in its last timing-driven pass and fallen back to a snapshot with
+0.19 overflow; the second did not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - adder map (stopped)
+     - no adder map
+   * - synthesized cells (adder cells)
+     - 12,153 (148)
+     - 12,049 (0)
+   * - placed cells, SLVT share
+     - 12,874, 7.7%
+     - 12,779, 7.4%
+   * - placement HPWL
+     - 334,907 um
+     - 321,399 um
+   * - partition registers after the top's mean, SS / FF
+     - +0.9 / +29.9 ps, 8 source buffers
+     - -0.2 / +30.1 ps, 8 source buffers
+   * - tree, setup / hold after repair
+     - -77.0 / -0.9 ps
+     - +11.3 / +4.6 ps
+   * - port registers against the mean, SS / FF
+     - within 96.8 / 56.1 ps
+     - within 49.3 / 33.3 ps
+   * - global route, overflow and usage
+     - 0, 22.6% (M3 40.5%)
+     - 0, 21.8% (M3 38.2%)
+   * - global route after repair, setup / hold
+     - -75.9 / +7.6 ps
+     - +10.7 / +7.4 ps
+   * - hold buffers, tree and global route
+     -
+     - 672 and 321
+
+The tree stage of that first run also stopped once, on the tck tree: the tree builder padded two tck
+branches with delay buffers, and the script that sizes the delay chains read every link's arrival on
+``clk``. It now reads the one clock a link serves.

@@ -11,14 +11,14 @@ macros) and a top (`idir`) with the bank arbiter, the ownership table, eight pro
 ![partition after routing](runs/idir_bank_small.png)
 
 The design is **not signed off**. `signoff` is the sign-off, and only its SIGNOFF PASS counts. The
-partition is routed to GDS with its views, and its whole sign-off run gives SIGNOFF PASS (28 checks); its
-standard-cell power ratios, which `signoff` does not judge, miss their targets and stand in
-`signoff/pending` ([record](runs/partition_full_pass.rst)).
-The top is routed on the partition's views with two pin-spacing markers at the die edge and -6.3 ps of
-setup on extracted parasitics ([record](runs/top_back_end.rst)); its ECO stage, GDS, whole sign-off run,
-the summed IR drop and the flat timing of the die have not been made. The RTL is not frozen, because the
-power ratios call for more clock gating. Figures below come from commit `2272456` (flow and RTL) and the
-runs named.
+partition's third pass (clock gates on every register that can stop, a small clock tree, the port budgets
+between the levels) is routed to GDS with its views, its whole sign-off run gives SIGNOFF PASS (28 checks,
+recorded), and its standard-cell power ratios meet their limits
+([record](runs/partition_third_pass.rst)). The top on those views has passed its tree and global route
+with +10.7 ps setup and +7.4 ps hold after repair ([record](runs/top_back_end.rst)); its routed database,
+whole sign-off run, the die's power ratios, the summed IR drop and the flat timing of the die are not yet
+made. The RTL is not frozen until the top's and the die's power ratios are measured. Figures below come
+from commit `e589ce6` (partition flow and RTL), `7840acf` (top flow) and the runs named.
 
 ## Targets
 
@@ -26,23 +26,25 @@ runs named.
 |---|---|---|---|---|
 | lookup, request port to probe, uncontended | at most 7 cycles | 6 | bench `+test=latency` | closed |
 | request interval per bank, full load | at most 2.0 cycles | 2.000 | bench `+test=workload` | closed |
-| setup and hold, func and shift, SS, TT and FF, extracted | no negative slack | partition setup +2.5 ps, hold +5.5 ps (estimate, typical-only SRAM views); top routed -6.3 ps and +4.9 ps in the flow, not signed off | partition sign-off ([record](runs/partition_full_pass.rst)) | partition closed, top open |
-| partition die | at most 16,000 um2 | 15,849 um2 (158.652 x 99.900 um) | partition sign-off, goals | closed |
-| top die | at most 84,500 um2 | 82,830 um2 (398.412 x 207.900 um) by the floorplan | top floorplan | open until routed |
-| planned cells, partition | about 14,500 (ceiling 29,000) | 14,549 synthesized, 16,393 routed | partition sign-off, size | closed |
-| planned cells, top's own | about 13,000 (ceiling 26,000) | 11,679 synthesized | first synthesis | open until routed |
-| SLVT share | at most 32% of cells | 14.6% partition, 5.8% top (placed) | placement at depth 24 | open until final |
+| setup and hold, func and shift, SS, TT and FF, extracted | no negative slack | partition setup +15.0 ps, hold +4.6 ps (estimate, typical-only SRAM views); top +10.7 ps and +7.4 ps at global route, not signed off | partition sign-off, third pass ([record](runs/partition_third_pass.rst)) | partition closed, top open |
+| partition die | at most 16,000 um2 | 15,828 um2 (158.436 x 99.900 um) | partition sign-off, goals | closed |
+| top die | at most 84,500 um2 | 82,785 um2 (398.196 x 207.900 um) by the floorplan | top floorplan | open until routed |
+| planned cells, partition | about 14,500 (ceiling 29,000) | 14,291 synthesized, 15,470 routed | partition sign-off, size | closed |
+| planned cells, top's own | about 13,000 (ceiling 26,000) | 12,049 synthesized, 12,779 placed | top placement | open until routed |
+| SLVT share | at most 32% of cells | 10.1% partition (routed), 7.4% top (placed) | partition third pass, top placement | open until the top is final |
 | channels between partitions | at most 10 um | 8.100 um by the floorplan rule | top floorplan | open until routed |
-| standard-cell power, idle and quarter against full | at most 15% and 40% | partition 30.2% and 49.4% | [early power ratios](runs/power_ratio_early.rst) | open |
-| static IR drop at 1.25 times full load | at most 3% per rail | partition 0.219% VDD, 0.248% VSS at full load (limit 0.4%); top not run | partition sign-off, ir | open |
+| standard-cell power, idle and quarter against full | at most 15% and 40% | partition 14.6% and 38.5% (3.529 mW full); top and die not measured | partition `--only power` per load ([record](runs/partition_third_pass.rst)) | partition closed, top and die open |
+| static IR drop at 1.25 times full load | at most 3% per rail | partition 0.227% VDD, 0.210% VSS at full load (limit 0.4%); top not run | partition sign-off, ir | open |
 | memory BIST in the final netlist | passes on every macro | partition: 8 of 8 (gatesim `+test=bist`) | partition sign-off, gatesim | partition closed |
 | four-state run, no unknown control output after reset | none | 0 on the synthesized netlists of both levels | [four-state record](runs/four_state_reset.rst) | closed on synthesis |
-| scan shift through every chain | all chains | partition 8 of 8 (445 and 446 flops) | `scripts/scan_shift.py idir_bank` | partition closed |
-| line and branch coverage | at least 90% | top 99.7% lines, 99.7% branches; partition 99.4%, 99.3% | `--only coverage` ([function](runs/function.rst)) | closed |
-| mutants caught | 85% of all, 70% of control | top 28 of 30 and 19 of 20, partition 29 of 30 and 20 of 20 | `--only mutants` | closed |
+| scan shift through every chain | all chains | partition 8 of 8 (448 and 449 flops) | `scripts/scan_shift.py idir_bank` on the third pass | partition closed |
+| line and branch coverage | at least 90% | top 99.7% lines, 99.0% branches; partition 99.5%, 99.3% | `--only coverage` ([function](runs/function.rst)), partition sign-off | closed |
+| mutants caught | 85% of all, 70% of control | top 26 of 30 and 19 of 20, partition 29 of 30 and 20 of 20 | `--only mutants` | closed |
 
 Figures that rest on the typical-only SRAM views (timing through the macros, power and IR) are estimates.
-Open items and their figures are in `signoff/pending`.
+Open items and their figures are in `signoff/pending`. The top's ECO stage keeps a retry for the detailed
+router's DRT-1231 stop on a net that the ECO did not touch, a fault of the tool that its own notes
+describe; it stays open until a routed top passes the stage without the retry.
 
 ## Using it
 
