@@ -30,7 +30,7 @@ partition's by the rule in ``flow/scripts/floorplan.tcl``, with partition corner
      - rule or value
      - source
    * - partition die
-     - 158.652 x 99.900 um
+     - 158.436 x 99.900 um
      - ``doc/pin_order/idir_bank.csv``, from the partition's routed database
    * - x of the east column
      - partition width plus the 80 um spine, rounded up to 2.16 um
@@ -131,7 +131,9 @@ Clocks and resets
      - TAP only, asynchronous to ``clk``. ``tdo`` changes on the falling edge.
 
 Uncertainty is 33 ps for setup and 8 ps for hold on both clocks in both modes. ``clk`` enters on the south
-edge at the spine. There is no divided clock. ``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``,
+edge at the spine. There is no divided clock. A partition's registers see ``clk`` 279.6 ps after its clock
+pin at SS, 197.6 ps at TT and 152.2 ps at FF (mean arrival, third-pass sign-off run), and the top's feed
+reaches the four partition pins early by that much. ``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``,
 and it opens every clock gate.
 
 ``rst_n`` resets the ``clk`` domain through a two-stage synchronizer at the top and one more register in
@@ -333,7 +335,7 @@ inverts, and ``scripts/scan_shift.py`` traces each chain's length and polarity i
      - counted in
    * - ``scan_in[8b+7:8b]``, ``scan_out[8b+7:8b]``
      - ``u_bank<b>`` (b = 0 to 3), each the partition's 8 chains
-     - 445, 445, 446, 445, 445, 446, 445, 446 (3,563 flops)
+     - 448, 449, 448, 449, 448, 449, 448, 449 (3,588 flops)
      - ``build/flow/idir_bank/final.odb``
    * - ``scan_in[39:32]``, ``scan_out[39:32]``
      - the top's own logic
