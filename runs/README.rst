@@ -173,6 +173,27 @@ the flow in ``flow/``. Overflow is that of global routing and DRC that of the de
      - 15,470 cells, 2,672.5 um2; 276 hold buffers
      - `partition_third_pass.rst`_
 
+   * - top on the third pass's views, platform adder map
+     - ``idir``
+     - global route, detailed route not started
+     - -75.9 ps at global route
+     -
+     - +7.6 ps at global route
+     - 0 (22.6% usage)
+     - not reached
+     - 12,874 placed cells
+     - `top_back_end.rst`_
+   * - top on the third pass's views, no adder map
+     - ``idir``
+     - detailed route, then the ECO stage (not ended)
+     - +6.7 ps (routed, extracted)
+     -
+     - -3.7 ps (routed, extracted), 9 endpoints
+     - 0 (21.8% usage)
+     - 0
+     - 12,779 placed cells; 672 and 321 hold buffers at the tree and global route
+     - `top_back_end.rst`_
+
 .. _partition_floorplan.rst: partition_floorplan.rst
 .. _partition_third_pass.rst: partition_third_pass.rst
 .. _partition_full_pass.rst: partition_full_pass.rst
@@ -188,7 +209,8 @@ the flow in ``flow/``. Overflow is that of global routing and DRC that of the de
 .. _partition_routed_signoff.rst: partition_routed_signoff.rst
 
 Layout pictures: ``idir_bank_placed.png`` and ``idir_placed.png`` (placement, depth 24), and
-``idir_bank_routed.png`` (the partition's third pass). The top's outline in the two depth-24 placement
+``idir_bank_routed.png`` (the partition's third pass), ``idir_routed.png`` (the top on the third pass's
+views after detailed routing, before its ECO stage) and ``idir_congestion.png`` (that top's global-route usage). The top's outline in the two depth-24 placement
 rows was first given as 394.308 x 206.820 um. The floorplan rule on the depth-24 partition (158.652 x
 99.900 um) gives 398.412 x 207.900 um, a spine of 81.108 um and a channel of 8.100 um, as the floorplan log
 of the later runs shows. The unknown control outputs of the netlist four-state run are traced in

@@ -246,3 +246,31 @@ run's global placement had also diverged in its last timing-driven pass and fall
 The tree stage of that first run also stopped once, on the tck tree: the tree builder padded two tck
 branches with delay buffers, and the script that sizes the delay chains read every link's arrival on
 ``clk``. It now reads the one clock a link serves.
+
+The second run went through detailed routing (10 threads) to no marker and no antenna fault::
+
+    [INFO DRT-0199]   Number of violations = 8467.     (0th iteration, 19:47)
+    [INFO DRT-0199]   Number of violations = 1618.     (1st, 28:41)
+    [INFO DRT-0199]   Number of violations = 1422.     (2nd, 23:32)
+    [INFO DRT-0199]   Number of violations = 134.      (3rd, 26:18)
+    [INFO DRT-0199]   Number of violations = 53.       (4th, 18:37)
+    [INFO DRT-0199]   Number of violations = 8.        (5th, 1:24:21)
+    [INFO DRT-0199]   Number of violations = 3.        (6th, 11:16)
+    [INFO DRT-0199]   Number of violations = 0.        (7th, 3:34)
+    [INFO ANT-0002] Found 0 net violations.
+
+The fifth iteration alone took 84 minutes for 53 markers, so the router spent three hours and 45 minutes
+in all. On the extracted parasitics the routed top read::
+
+    eco: routed, setup 6.7 ps, hold -3.7 ps
+    [INFO RSZ-0046] Found 9 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% |  -3.665 |  -3.665 | u_fill_stage.fill_out_data[564]$_DFF_P_/D
+        final |       0 |       9 |            0 |    +0.0% |   5.031 |   0.000 | u_fill_stage.fill_out_data[518]$_DFF_P_/D
+    eco: 18 nets to route again
+
+The nine hold misses are all on the fill stage's output registers, which take ``fill_in_*`` straight from
+the south edge. The ECO stage added nine hold buffers and started its detailed route of the 18 nets, which
+had not ended when the session's time ran out, so the top has no GDS or sign-off verdict yet.
+``idir_routed.png`` shows the routed database before the ECO, and ``idir_congestion.png`` the global route's
+usage, with its hot spots beside the column of probe-queue register files in the north half of the spine
+and in the west channel between the north and south partitions.

@@ -8,16 +8,17 @@ four hardened partitions (`idir_bank`, one per L2 bank, 256 sets by 8 ways in ei
 macros) and a top (`idir`) with the bank arbiter, the ownership table, eight probe queues in
 `fakeregfile_32x46` macros, the neighbor's fill-bus stage, the TAP and memory BIST.
 
-![partition after routing](runs/idir_bank_small.png)
+![whole die after detailed routing, before the ECO stage](runs/idir_routed.png)
 
 The design is **not signed off**. `signoff` is the sign-off, and only its SIGNOFF PASS counts. The
 partition's third pass (clock gates on every register that can stop, a small clock tree, the port budgets
 between the levels) is routed to GDS with its views, its whole sign-off run gives SIGNOFF PASS (28 checks,
 recorded), and its standard-cell power ratios meet their limits
-([record](runs/partition_third_pass.rst)). The top on those views has passed its tree and global route
-with +10.7 ps setup and +7.4 ps hold after repair ([record](runs/top_back_end.rst)); its routed database,
-whole sign-off run, the die's power ratios, the summed IR drop and the flat timing of the die are not yet
-made. The RTL is not frozen until the top's and the die's power ratios are measured. Figures below come
+([record](runs/partition_third_pass.rst)). The top on those views is routed with no marker and no
+antenna fault, and read +6.7 ps setup and -3.7 ps hold on extracted parasitics; its ECO stage (nine hold
+buffers on the fill stage's outputs) had not finished its route when the session's time ran out
+([record](runs/top_back_end.rst)). The top's GDS, whole sign-off run, the die's power ratios, the summed
+IR drop and the flat timing of the die are not yet made. The RTL is not frozen until the top's and the die's power ratios are measured. Figures below come
 from commit `e589ce6` (partition flow and RTL), `7840acf` (top flow) and the runs named.
 
 ## Targets
@@ -26,7 +27,7 @@ from commit `e589ce6` (partition flow and RTL), `7840acf` (top flow) and the run
 |---|---|---|---|---|
 | lookup, request port to probe, uncontended | at most 7 cycles | 6 | bench `+test=latency` | closed |
 | request interval per bank, full load | at most 2.0 cycles | 2.000 | bench `+test=workload` | closed |
-| setup and hold, func and shift, SS, TT and FF, extracted | no negative slack | partition setup +15.0 ps, hold +4.6 ps (estimate, typical-only SRAM views); top +10.7 ps and +7.4 ps at global route, not signed off | partition sign-off, third pass ([record](runs/partition_third_pass.rst)) | partition closed, top open |
+| setup and hold, func and shift, SS, TT and FF, extracted | no negative slack | partition setup +15.0 ps, hold +4.6 ps (estimate, typical-only SRAM views); top routed +6.7 ps and -3.7 ps in the flow before its ECO stage, not signed off | partition sign-off, third pass ([record](runs/partition_third_pass.rst)) | partition closed, top open |
 | partition die | at most 16,000 um2 | 15,828 um2 (158.436 x 99.900 um) | partition sign-off, goals | closed |
 | top die | at most 84,500 um2 | 82,785 um2 (398.196 x 207.900 um) by the floorplan | top floorplan | open until routed |
 | planned cells, partition | about 14,500 (ceiling 29,000) | 14,291 synthesized, 15,470 routed | partition sign-off, size | closed |
