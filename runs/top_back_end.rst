@@ -270,7 +270,7 @@ in all. On the extracted parasitics the routed top read::
 
 The nine hold misses are all on the fill stage's output registers, which take ``fill_in_*`` straight from
 the south edge. The ECO stage added nine hold buffers and started its detailed route of the 18 nets, which
-had not ended when the session's time ran out, so the top has no GDS or sign-off verdict yet.
+had not ended when this record was written, so the top has no GDS or sign-off verdict yet.
 ``idir_routed.png`` shows the routed database before the ECO, and ``idir_congestion.png`` the global route's
 usage, with its hot spots beside the column of probe-queue register files in the north half of the spine
 and in the west channel between the north and south partitions.

@@ -16,7 +16,7 @@ between the levels) is routed to GDS with its views, its whole sign-off run give
 recorded), and its standard-cell power ratios meet their limits
 ([record](runs/partition_third_pass.rst)). The top on those views is routed with no marker and no
 antenna fault, and read +6.7 ps setup and -3.7 ps hold on extracted parasitics; its ECO stage (nine hold
-buffers on the fill stage's outputs) had not finished its route when the session's time ran out
+buffers on the fill stage's outputs) had not finished its route when these figures were taken
 ([record](runs/top_back_end.rst)). The top's GDS, whole sign-off run, the die's power ratios, the summed
 IR drop and the flat timing of the die are not yet made. The RTL is not frozen until the top's and the die's power ratios are measured. Figures below come
 from commit `e589ce6` (partition flow and RTL), `7840acf` (top flow) and the runs named.
