@@ -40,10 +40,34 @@ set setup_slack [func_setup_slack]
 set hold_slack [worst_slack -min]
 puts "eco: routed, setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps"
 
+# Synthesis gives each constant one tie cell for the whole level (hilomap
+# -singleton). At the top, one TIEHIx1 drove the write masks of the eight
+# probe-queue register files and the TAP reset synchronizer, 371 pins across
+# the die, with 5 ns of slew. Each load then gets a tie cell of its own beside
+# it, as the stock flow does at the floorplan.
+proc tie_loads {block} {
+  set most 0
+  foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getSigType] ni {POWER GROUND} && $net ne "NULL"} {
+        set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        set most [expr {max($most, $loads)}]
+      }
+    }
+  }
+  return $most
+}
+set tie_loads [tie_loads [ord::get_db_block]]
+puts "eco: at most $tie_loads loads on a tie cell"
+
 # The routed database stands when nothing fails. A repair costs a detailed
 # route of the whole block, so it is started for a real miss only, and then
 # leaves hold 5 ps to spare for flat timing of the die.
-if {$setup_slack >= 0 && $hold_slack >= 0} {
+if {$setup_slack >= 0 && $hold_slack >= 0 && $tie_loads <= 1} {
   file copy -force $build/5_route.odb $build/5_eco.odb
   exit
 }
@@ -75,6 +99,11 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+if {$tie_loads > 1} {
+  foreach pin {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
+    repair_tie_fanout -separation 1 [lindex [get_lib_pins */$pin] 0]
+  }
+}
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 unset_case_analysis [get_ports scan_en]
@@ -112,14 +141,19 @@ global_route -end_incremental -congestion_report_file $build/5_eco_congestion.rp
 # A pin that the router finds without access point stops it (DRT-1231),
 # also on nets that the repair did not touch. That net loses its wires and
 # gets new guides, and the router starts again. The error reaches Tcl as its
-# code alone, so the router's output is captured to find the pin, and is
-# logged with the handled error marked as retried.
+# code alone, so the router's output goes to a file of its own for each
+# attempt (to be followed while it runs), is read back to find the pin, and
+# is logged with the handled error marked as retried.
 set attempts 0
 while 1 {
-  utl::redirectStringBegin
+  set route_log $build/logs/5_eco_route_$attempts.log
+  utl::redirectFileBegin $route_log
   set failed [catch {detailed_route -output_drc $build/5_eco_drc.rpt -output_maze $build/5_eco_maze.log \
                        -droute_end_iter 20 -verbose 1} message]
-  set output [utl::redirectStringEnd]
+  utl::redirectFileEnd
+  set file [open $route_log]
+  set output [read $file]
+  close $file
   if {!$failed} {
     puts $output
     break
