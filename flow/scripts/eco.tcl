@@ -64,10 +64,12 @@ proc tie_loads {block} {
 set tie_loads [tie_loads [ord::get_db_block]]
 puts "eco: at most $tie_loads loads on a tie cell"
 
-# The routed database stands when nothing fails. A repair costs a detailed
-# route of the whole block, so it is started for a real miss only, and then
-# leaves hold 5 ps to spare for flat timing of the die.
-if {$setup_slack >= 0 && $hold_slack >= 0 && $tie_loads <= 1} {
+# The routed database stands when nothing fails and hold has 5 ps to spare,
+# the margin that flat timing of the die needs (hold inside a level reads a
+# few ps worse there). A repair costs a detailed route of the whole level, so
+# it is started only below that margin, and leaves the margin behind it.
+set hold_margin 5
+if {$setup_slack >= 0 && $hold_slack >= $hold_margin && $tie_loads <= 1} {
   file copy -force $build/5_route.odb $build/5_eco.odb
   exit
 }
@@ -107,7 +109,7 @@ if {$tie_loads > 1} {
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
