@@ -15,10 +15,12 @@ export FLAT_MACRO_LIBS="build/views/fakeram_256x64.lib build/views/fakeregfile_3
 export FLAT_SDC=${FLAT_SDC:-constraints/idir.sdc}
 
 failed=0
-for corner in slow fast; do
+# the flow's corner names, and sign-off's names of their parasitics
+for corner in slow typical fast; do
+  kit_corner=$(case $corner in slow) echo SS ;; typical) echo TT ;; fast) echo FF ;; esac)
   export FLAT_CORNER=$corner
-  export FLAT_TOP_SPEF=$top/parasitics/$corner.spef
-  export FLAT_PARTITION_SPEF=$partition/parasitics/$corner.spef
+  export FLAT_TOP_SPEF=$top/parasitics/$kit_corner.spef
+  export FLAT_PARTITION_SPEF=$partition/parasitics/$kit_corner.spef
   for file in $FLAT_NETLISTS $FLAT_MACRO_LIBS $FLAT_SDC $FLAT_TOP_SPEF $FLAT_PARTITION_SPEF; do
     if [ ! -f "$file" ]; then
       echo "flat_timing: FAIL $file does not exist"
@@ -48,4 +50,4 @@ for corner in slow fast; do
 done
 
 [ $failed -eq 0 ] || { echo "flat_timing: FAIL"; exit 1; }
-echo "flat_timing: no negative slack at slow and fast, func and shift"
+echo "flat_timing: no negative slack at slow, typical and fast, func and shift"

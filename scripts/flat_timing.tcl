@@ -1,7 +1,7 @@
 set corner $::env(FLAT_CORNER)
 set mode $::env(SIGNOFF_MODE)
 set library $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set kit_corner [dict get {slow SS fast FF} $corner]
+set kit_corner [dict get {slow SS typical TT fast FF} $corner]
 
 # cells of every threshold flavor, and the macros' typical views
 # The kit ships two releases of some views. These are the platform's.
