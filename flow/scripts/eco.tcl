@@ -40,6 +40,30 @@ set setup_slack [func_setup_slack]
 set hold_slack [worst_slack -min]
 puts "eco: routed, setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps"
 
+# Port budgets count from the register that the SDC's at_mean_arrival finds
+# nearest the mean clock arrival. Sign-off, one corner a session, finds the
+# one nearest that corner's mean; this session holds two corners and takes one
+# register for both, which stands a few ps off each corner's mean (3.9 ps at
+# slow in the partition's third pass, where the flow read hold on a request
+# input 4.3 ps better than sign-off did). Port paths read that much better or
+# worse here, so both margins grow by the largest such offset.
+proc reference_offset {} {
+  set worst 0.0
+  foreach {key pin} [array get ::clock_arrival::chosen] {
+    set clock [lindex [split $key ,] 0]
+    lassign [::clock_arrival::measure $clock] name pins means
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    dict for {corner time} [dict get $arrivals $clock] {
+      set worst [expr {max($worst, abs($time - [dict get $means $corner]))}]
+    }
+  }
+  return [sta::time_sta_ui $worst]
+}
+set offset [reference_offset]
+set setup_margin $offset
+set hold_margin [expr {5 + $offset}]
+puts "eco: port reference [format %.1f $offset] ps off the mean, margins setup [format %.1f $setup_margin] ps, hold [format %.1f $hold_margin] ps"
+
 # Synthesis gives each constant one tie cell for the whole level (hilomap
 # -singleton). At the top, one TIEHIx1 drove the write masks of the eight
 # probe-queue register files and the TAP reset synchronizer, 371 pins across
@@ -67,9 +91,8 @@ puts "eco: at most $tie_loads loads on a tie cell"
 # The routed database stands when nothing fails and hold has 5 ps to spare,
 # the margin that flat timing of the die needs (hold inside a level reads a
 # few ps worse there). A repair costs a detailed route of the whole level, so
-# it is started only below that margin, and leaves the margin behind it.
-set hold_margin 5
-if {$setup_slack >= 0 && $hold_slack >= $hold_margin && $tie_loads <= 1} {
+# it is started only below the margins, and leaves them behind it.
+if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin && $tie_loads <= 1} {
   file copy -force $build/5_route.odb $build/5_eco.odb
   exit
 }
@@ -107,7 +130,7 @@ if {$tie_loads > 1} {
   }
 }
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -verbose
 set locked {}
@@ -138,6 +161,12 @@ dict for {name pins} [net_shapes $block] {
   }
 }
 puts "eco: $rerouted nets to route again"
+# A repair that changed nothing needs no route (repair_timing can report a
+# slack that it reached without an edit).
+if {$rerouted == 0} {
+  file copy -force $build/5_route.odb $build/5_eco.odb
+  exit
+}
 global_route -end_incremental -congestion_report_file $build/5_eco_congestion.rpt
 
 # A pin that the router finds without access point stops it (DRT-1231),
