@@ -88,11 +88,122 @@ proc tie_loads {block} {
 set tie_loads [tie_loads [ord::get_db_block]]
 puts "eco: at most $tie_loads loads on a tie cell"
 
+# clock pins over the slew limit
+# Sign-off holds register clock pins to 60 ps at TT. The tree left a few long
+# nets to scattered registers (TAP, synchronizers, one port register group),
+# up to 133 ps at SS on the third-pass top. Slew is judged here at SS, which
+# is never faster. The driver of such a net is made stronger first, which
+# keeps its extracted wires; a group of registers that still sees too much
+# slew, away from the driver, then gets a buffer of its own beside it.
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [$box xCenter]
+    set y [$box yCenter]
+  }
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+proc slow_clock_nets {limit} {
+  set nets {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      continue
+    }
+    if {[get_property $pin slew_max] > $limit} {
+      set net [get_nets -of_objects $pin]
+      dict set nets [sta::sta_to_db_net $net] $net
+    }
+  }
+  return $nets
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match BUF* $master]} {
+        return $iterm
+      }
+    }
+  }
+  return NULL
+}
+
+proc repair_clock_slew {limit reach} {
+  set resized 0
+  foreach net [dict keys [slow_clock_nets $limit]] {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      puts "eco: clock net [$net getName] has no buffer as driver, left as it is"
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    regsub {^BUF[^_]*_} $master BUFx16f_ stronger
+    if {$stronger ne $master} {
+      replace_cell [$inst getName] $stronger
+      incr resized
+    }
+  }
+
+  set buffers 0
+  dict for {net sta_net} [slow_clock_nets $limit] {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [iterm_xy $driver] driver_x driver_y
+    set sinks {}
+    foreach pin [get_pins -of_objects $sta_net -filter "direction==input"] {
+      if {[get_property $pin slew_max] > $limit && ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        lappend sinks [list $pin {*}[iterm_xy [sta::sta_to_db_pin $pin]]]
+      }
+    }
+    while {[llength $sinks]} {
+      lassign [lindex $sinks 0] seed seed_x seed_y
+      set group {}
+      set rest {}
+      foreach sink $sinks {
+        lassign $sink pin x y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach} {
+          lappend group $sink
+        } else {
+          lappend rest $sink
+        }
+      }
+      set sinks $rest
+      set sum_x 0.0
+      set sum_y 0.0
+      set pins {}
+      foreach sink $group {
+        lassign $sink pin x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend pins $pin
+      }
+      set centre_x [expr {$sum_x / [llength $group]}]
+      set centre_y [expr {$sum_y / [llength $group]}]
+      if {abs($centre_x - $driver_x) + abs($centre_y - $driver_y) <= $reach} {
+        continue
+      }
+      insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $pins -location [list $centre_x $centre_y] \
+        -buffer_name clock_slew_buffer -net_name clock_slew
+      incr buffers
+    }
+  }
+  puts "eco: clock nets over $limit ps, $resized drivers made stronger, $buffers buffers added"
+}
+set clock_slew_limit 60
+set slow_clocks [dict size [slow_clock_nets $clock_slew_limit]]
+puts "eco: $slow_clocks clock nets with register clock pins over $clock_slew_limit ps"
+
 # The routed database stands when nothing fails and hold has 5 ps to spare,
 # the margin that flat timing of the die needs (hold inside a level reads a
 # few ps worse there). A repair costs a detailed route of the whole level, so
 # it is started only below the margins, and leaves them behind it.
-if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin && $tie_loads <= 1} {
+if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin && $tie_loads <= 1 && !$slow_clocks} {
   file copy -force $build/5_route.odb $build/5_eco.odb
   exit
 }
@@ -128,6 +239,9 @@ if {$tie_loads > 1} {
   foreach pin {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
     repair_tie_fanout -separation 1 [lindex [get_lib_pins */$pin] 0]
   }
+}
+if {$slow_clocks} {
+  repair_clock_slew $clock_slew_limit 20
 }
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
