@@ -83,8 +83,9 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 set_input_delay {*}$outside -max $test_delay [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 # rst_n is asynchronous and enters only the two-stage reset synchronizer. The
-# bound keeps its wire within one clk period, and hold has no meaning there.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
+# bound keeps its wire within one clk period of the mode, and hold has no
+# meaning there.
+set_max_delay $period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # TAP, west

@@ -52,3 +52,27 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement"
+
+# clock-domain crossings between clk and tck, and the two resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.first"]
+reason = "asynchronous reset into the top's two-stage synchronizer, which releases on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["u_bist_control.u_trst_sync.first", "u_bist_control.u_trst_sync.q"]
+reason = "TAP reset, asserted asynchronously on the synchronizer stages and released on tck"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_control.done", "u_tap.bist_start_level"]
+reason = "BIST done (clk to tck) and the BIST start level (tck to clk) are levels held until the other side has seen them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist_control.fail"]
+to = ["u_bist_control.bist_fail_tck"]
+reason = "the fail bits are held from before done rises and copied into tck only while the synchronized done is high"
