@@ -71,16 +71,23 @@ def main():
     if die["full"] <= 0:
         raise Failure("full-load standard-cell power is zero")
 
-    print("load     top mW  partition mW   die mW   of full")
+    for level in LEVELS:
+        if power["full"][level] <= 0:
+            raise Failure(f"full-load standard-cell power of {level} is zero")
+
+    print("load     top mW  partition mW   die mW")
     for load in LOADS:
-        print(f"{load:8} {power[load]['idir']:7.3f} {power[load]['idir_bank']:13.3f} {die[load]:8.3f} "
-              f"{100 * die[load] / die['full']:8.1f}%")
+        print(f"{load:8} {power[load]['idir']:7.3f} {power[load]['idir_bank']:13.3f} {die[load]:8.3f}")
     failed = 0
-    for load, limit in LIMITS.items():
-        ratio = die[load] / die["full"]
-        verdict = "ok" if ratio <= limit else "FAIL"
-        print(f"{load}: {100 * ratio:.1f}% of full load (at most {100 * limit:g}%), {verdict}")
-        failed += verdict != "ok"
+    totals = {"top": {load: power[load]["idir"] for load in LOADS},
+              "partition": {load: power[load]["idir_bank"] for load in LOADS},
+              "die": die}
+    for name, figures in totals.items():
+        for load, limit in LIMITS.items():
+            ratio = figures[load] / figures["full"]
+            verdict = "ok" if ratio <= limit else "FAIL"
+            print(f"{name} {load}: {100 * ratio:.1f}% of full load (at most {100 * limit:g}%), {verdict}")
+            failed += verdict != "ok"
     return 1 if failed else 0
 
 
