@@ -13,10 +13,10 @@ test:
 	scripts/run_tests.sh function-bank function-top flow-bank,early-bank,floorplan synth-top,early-top
 
 test-function-bank:
-	$(SIGNOFF) signoff/idir_bank.toml --only lock,design,bench,mutants --out build/signoff/function_bank
+	$(SIGNOFF) signoff/idir_bank.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_bank
 
 test-function-top:
-	$(SIGNOFF) signoff/idir.toml --only lock,design,bench,mutants --out build/signoff/function_top
+	$(SIGNOFF) signoff/idir.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_top
 
 test-flow-bank:
 	$(FLOW) place LEVEL=idir_bank
