@@ -161,8 +161,12 @@ report_clock_skew -setup
 
 if {[llength $partition_pins]} {
   # partition feed
-  # One buffer at the centre of the partitions' clock pins drives them over
-  # branches of equal length, and two more carry the clock port to it.
+  # One buffer at the centre of the partitions' clock pins drives a buffer
+  # beside each pin over branches of equal length, and two more carry the
+  # clock port to it. A partition's view gives its tree's latency for a sharp
+  # edge at the pin; the third-pass top drove the four pins straight from the
+  # centre, over up to 170 um, with 200 ps of slew at SS, and flat timing found
+  # each partition's root buffer 114 ps slow.
   set dbu [$block getDbUnitsPerMicron]
   set x 0
   set y 0
@@ -171,8 +175,13 @@ if {[llength $partition_pins]} {
     lassign [$pin getAvgXY] found pin_x pin_y
     incr x $pin_x
     incr y $pin_y
-    lappend loads [get_pins [[$pin getInst] getName]/clk]
+    set load [get_pins [[$pin getInst] getName]/clk]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $load \
+      -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+      -buffer_name partition_pin_buffer -net_name partition_pin_clk
+    lappend loads [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
   }
+  set loads [lmap driver $loads {get_pins [get_full_name [get_cells -of_objects $driver]]/A}]
   set centre [list [expr {$x / [llength $partition_pins] / double($dbu)}] [expr {$y / [llength $partition_pins] / double($dbu)}]]
   lassign [[$block findBTerm clk] getFirstPinLocation] found port_x port_y
   set port [list [expr {$port_x / double($dbu)}] [expr {$port_y / double($dbu)}]]
