@@ -203,8 +203,10 @@ Murphi models.
      - The top's IR run includes every partition's full-load power with its SRAMs, each partition counted
        with its own full-load run.
      - ``signoff`` check ir at the top, summed IR script
-     - not yet run; the top's IR run counts each partition at its own whole run's power, and the top's
-       bumps are given as 48 feed points a rail (``scripts/bump_sources.tcl``)
+     - pass: the top's IR run (whole runs on the third-pass views) sets each of ``u_bank0`` to
+       ``u_bank3`` to 15.67 mW, the partition's own full-load run, and feeds each rail at 48 bump points;
+       top 1.526% VDD and 1.364% VSS at full load, worst at ``u_bank1``; summed at 1.25 times full load
+       2.191% and 1.967% (limit 3%)
    * - P1
      - serious
      - A request enters the die 444 ps into the cycle and the partition asks for it 600 ps in, so the top
@@ -216,8 +218,11 @@ Murphi models.
        partition takes its request and probe inputs two or three gates from the pin, and the top bounds
        its wires at 160 ps of transition.
      - ``signoff`` check slack at both levels, flat timing script
-     - partition passes slack on the new budgets (third pass, setup +15.0 ps at SS); the top and flat
-       timing not yet run on it
+     - partition and top pass slack on the new budgets (third pass: partition setup +15.0 ps, top +5.9 ps
+       at SS, both SIGNOFF PASS). Flat timing fails by little: -3.6 ps setup at SS from ``u_bank1``'s probe
+       valid into ``u_queue0``, and -0.4 ps hold at FF inside ``u_bank3``. The top fed the partitions' clock pins
+       with 240 ps of slew, and flat timing took 114 ps through each partition's root buffer, whose view
+       assumes a sharp edge; a buffer beside each pin (tree stage, not yet routed) brings the slew to 22 ps
    * - P2
      - serious
      - 140 partition registers and 975 top registers run on the free clock, so in idle the tree that
@@ -226,8 +231,8 @@ Murphi models.
        partition and 6 top ``clk`` registers stay free (synchronizers, the issue phase and single flops).
        The partition's tree has a ``BUFx6f`` root, small buffers and no dummy loads.
      - ``signoff`` check power with ``-D load=quarter`` and ``-D load=idle``, power ratio script, idle check
-     - partition: idle 14.6% and quarter load 38.5% of full load (third pass); top and die not yet
-       measured
+     - pass: idle and quarter load against full load, partition 14.6% and 38.5%, top 11.1% and 39.9%,
+       die 13.4% and 39.0% (third pass and the top's final layout on its views)
 
 The remaining bench runs cover no single fault and check the block as a whole: ``+test=reset_tap`` (``trst_n``
 alone in mid-traffic, with a TAP access in the first cycle after it) and ``+test=random +seed=1``. The

@@ -193,6 +193,36 @@ the flow in ``flow/``. Overflow is that of global routing and DRC that of the de
      - 0
      - 12,779 placed cells; 672 and 321 hold buffers at the tree and global route
      - `top_back_end.rst`_
+   * - same, ECO stage with one tie cell a load, to GDS; first whole sign-off (SS, TT, FF extracted)
+     - ``idir``
+     - GDS; SIGNOFF FAIL, 26 checks passed, crossings, slack and clocks failed
+     - +6.4 ps in ``func``; -2,403 ps in ``shift`` on the ``rst_n`` bound
+     - 0 in ``func``
+     - +4.9 ps (FF)
+     - 0
+     - 0, DRC and LVS pass
+     - 18,819 cells, 2,756.6 um2; 371 tie cells and 25 hold buffers from the ECO
+     - `top_back_end.rst`_
+   * - same, ECO stage with the port-reference margins and the clock slew repair; whole sign-off
+     - ``idir``
+     - GDS; SIGNOFF PASS, 29 checks
+     - +5.9 ps
+     - 0
+     - +6.8 ps (SS), +9.4 ps (TT), +8.0 ps (FF)
+     - 0
+     - 0, DRC and LVS pass
+     - 18,940 cells, 2,766.7 um2; 371 tie cells, 140 hold buffers and 6 clock buffers from the ECO
+     - `top_back_end.rst`_
+   * - partition, third pass, ECO stage for the hold margin
+     - ``idir_bank``
+     - GDS; SIGNOFF PASS, 28 checks
+     - +15.6 ps
+     - 0
+     - +18.2 ps (SS), +4.6 ps (FF)
+     - 0
+     - 0, DRC and LVS pass
+     - 15,492 cells, 2,674.1 um2; 22 hold buffers from the ECO
+     - `partition_third_pass.rst`_
 
 .. _partition_floorplan.rst: partition_floorplan.rst
 .. _partition_third_pass.rst: partition_third_pass.rst
@@ -210,7 +240,7 @@ the flow in ``flow/``. Overflow is that of global routing and DRC that of the de
 
 Layout pictures: ``idir_bank_placed.png`` and ``idir_placed.png`` (placement, depth 24), and
 ``idir_bank_routed.png`` (the partition's third pass), ``idir_routed.png`` (the top on the third pass's
-views after detailed routing, before its ECO stage) and ``idir_congestion.png`` (that top's global-route usage). The top's outline in the two depth-24 placement
+views after its ECO stage), ``ir_idir_VDD.png`` and ``ir_idir_VSS.png`` (the top's static IR drop at full load) and ``idir_congestion.png`` (that top's global-route usage). The top's outline in the two depth-24 placement
 rows was first given as 394.308 x 206.820 um. The floorplan rule on the depth-24 partition (158.652 x
 99.900 um) gives 398.412 x 207.900 um, a spine of 81.108 um and a channel of 8.100 um, as the floorplan log
 of the later runs shows. The unknown control outputs of the netlist four-state run are traced in

@@ -125,3 +125,51 @@ The detailed router took about 85 minutes at 8 threads::
     [INFO DRT-0199]   Number of violations = 0.        (7th)
 
 The router's log is written in large blocks, so its progress lines can lag the work by many minutes.
+
+ECO stage for the hold margin
+-----------------------------
+
+The third pass held hold by +4.6 ps at SS in sign-off, under the 5 ps kept for flat timing. The flow had
+read +8.9 ps at SS on a request input, because its session holds both corners and its port reference
+register stands 3.9 ps off the slow corner's mean, while sign-off takes the register nearest the mean at
+each corner. The ECO stage now runs below 5 ps of hold and grows its margins by that offset (8.9 ps for
+hold). It was run on the same routed database (commit ``d8e9fcf``, 4 threads), with the earlier stages
+unchanged by their hashes::
+
+    eco: routed, setup 11.5 ps, hold 4.9 ps
+    eco: port reference 3.9 ps off the mean, margins setup 3.9 ps, hold 8.9 ps
+    [INFO RSZ-0046] Found 33 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 22 hold buffers.
+    eco: 44 nets to route again
+
+The detailed route of the ECO ended with no marker. ``signoff run signoff/idir_bank.toml``, whole, gave
+SIGNOFF PASS with 28 checks and was recorded:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - third pass
+     - after the ECO
+   * - setup, SS
+     - +15.0 ps
+     - +15.6 ps
+   * - hold, SS / TT / FF
+     - +4.6 / +8.8 / +4.9 ps
+     - +18.2 / +13.0 / +4.6 ps
+   * - hold buffers
+     - 276
+     - 298
+   * - cells, area
+     - 15,470, 2,672.5 um2
+     - 15,492, 2,674.1 um2
+   * - standard-cell power, full / quarter / idle
+     - 3.529 / 1.358 / 0.515 mW
+     - 3.530 / 1.358 / 0.515 mW
+
+Hold at FF did not move. Its worst endpoint, ``u_presence_rmw.probe_id[1]`` from
+``u_tag_lookup.result_id[1]``, was the first of the 33, and ``repair_timing`` reported it above the margin
+after its first iteration, yet sign-off reads +4.6 ps there on the routed result. A trial on the same
+database with a 5 ps margin showed the tool reporting that endpoint mended with no cell added or changed.
+The cause is not yet found, and the stage does not check the repair against the extracted parasitics.
+The top in this record was built on the views of the third pass, not on these.

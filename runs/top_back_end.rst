@@ -274,3 +274,122 @@ had not ended when this record was written, so the top has no GDS or sign-off ve
 ``idir_routed.png`` shows the routed database before the ECO, and ``idir_congestion.png`` the global route's
 usage, with its hot spots beside the column of probe-queue register files in the north half of the spine
 and in the west channel between the north and south partitions.
+
+ECO stage and the first whole sign-off
+--------------------------------------
+
+The ECO stage ran again on the routed top of the third-pass views (flow of commit ``187088d``, 10
+threads). Before its repair it read the routed database for faults that the flow had not looked at, and
+found one: synthesis ties every constant of a level to one tie cell, and at the top a single
+``TIEHIx1`` drove the write masks of the eight probe-queue register files and the TAP reset synchronizer,
+371 pins of 5 fF across the die, with 5.08 ns of slew at SS. The stage now gives each load a tie cell of
+its own beside it, as the stock flow does at the floorplan::
+
+    eco: routed, setup 6.7 ps, hold -3.7 ps
+    eco: at most 371 loads on a tie cell
+    [INFO RSZ-0042] Inserted 371 tie TIEHIx1_ASAP7_75t_L instances.
+    [INFO RSZ-0032] Inserted 25 hold buffers.
+    eco: 411 nets to route again
+
+The detailed route of the ECO took 1 h 27 min and four iterations (795, 462, 445, 13, then 0 markers),
+and the top went to GDS. Its first whole run of ``signoff run signoff/idir.toml`` (``--record``, 8 jobs)
+passed electrical, routing, LVS, IR, power, gatesim with BIST on all macros, equivalence, coverage and
+mutants, and failed three checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - cause
+     - fix
+   * - slack
+     - -2,403 ps in ``shift`` at SS (-2,265 TT, -2,190 FF), ``rst_n`` to ``u_reset_sync.first``
+     - the ``set_max_delay`` of 1,111 ps on the asynchronous ``rst_n`` counts from the port's input delay,
+       which is 30% of the 10 ns period in ``shift``
+     - the bound is one period of the mode; ``func`` is unchanged, so the flow's results stand
+   * - crossings
+     - 45 crossings without an entry
+     - the four schemes between ``clk`` and ``tck`` and the two resets were not listed at the top
+     - ``[[crossing]]`` entries for both resets, the start and done synchronizers and the fail bits
+       qualified by the synchronized done
+   * - clocks
+     - clock-pin slew 119.75 ps at TT on ``u_bist_control.u_start_sync.first`` (limit 60), 18 of 2,794 pins
+     - the tree left long nets to a few registers: the free ``clk`` registers (191 um), the TAP's ``tck``
+       registers (100 and 246 um) and one port register of a grant group (131 um)
+     - the ECO stage gives each net with a register clock pin over 60 ps at SS a ``BUFx16f`` driver, then a
+       ``BUFx6f`` beside each group of registers still over it
+
+A run of ``--only crossings,slack`` on the same layout with the new SDC and entries passed both (setup
++6.4 ps, hold +4.9 ps). Hold in that run was +8.5 ps at SS and +4.9 ps at FF, on a register file's input
+at FF, which is under the 5 ps kept for flat timing.
+
+ECO stage with the margins and the clock slew repair
+----------------------------------------------------
+
+The ECO stage then ran on the same routed database with three changes (flow of commit ``375de4b``, 10
+threads): hold is repaired below 5 ps, both margins grow by the offset of the flow's port reference from
+each corner's mean (3.6 ps at the top, where the flow reads every port path that much off sign-off), and
+register clock pins over 60 ps at SS get a stronger driver and then a local buffer. The clock slew step was
+tried first on the routed database with its extracted wires: every register clock pin came to 55.5 ps or
+less at SS, and the registers it touched moved by 8 to 28 ps, earlier::
+
+    eco: port reference 3.6 ps off the mean, margins setup 3.6 ps, hold 8.6 ps
+    eco: 5 clock nets with register clock pins over 60 ps
+    eco: clock nets over 60 ps, 5 drivers made stronger, 6 buffers added
+    [INFO RSZ-0046] Found 68 endpoints with hold violations.
+        final |       0 |     140 |            0 |    +0.0% |   8.669 |   0.000 | u_queue5.probe_data[42]$_DFF_P_/SI
+    eco: 614 nets to route again
+
+The detailed route took 1 h 38 min (1,788, 491, 461, 18, then 0 markers), longer than the first because of
+the 140 hold buffers. Neither ECO route stopped on DRT-1231, so the stage's retry for it was not used. The
+layout was signed off with the configuration of commit ``78101c4``, which bounds ``rst_n`` by the mode's
+period and lists the crossings. The flow times ``func`` only, where that bound is unchanged. A rebuild from
+a later commit gives another top, because the tree stage now puts a buffer beside each partition clock pin.
+
+``signoff run signoff/idir.toml``, whole, on this layout gave SIGNOFF PASS with 29 checks and was
+recorded in ``runs/signoff.csv``::
+
+    PASS  slack        42 of 42 items passed, 132 s
+    PASS  clocks       16 of 16 items passed, 550 s
+    PASS  drc          3 of 3 items passed, 2310 s
+    SIGNOFF PASS idir: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first whole run
+     - after the second ECO
+   * - verdict
+     - FAIL: crossings, slack, clocks
+     - PASS, 29 checks
+   * - setup, ``func``, SS
+     - +6.4 ps
+     - +5.9 ps
+   * - hold, SS / TT / FF
+     - +8.5 / +9.1 / +4.9 ps
+     - +6.8 / +9.4 / +8.0 ps
+   * - register clock-pin slew, TT
+     - 119.75 ps, 18 pins over 60 ps
+     - none over 60 ps
+   * - cells, area
+     - 18,819, 2,756.6 um2
+     - 18,940, 2,766.7 um2
+   * - static IR drop at full load, VDD / VSS
+     - 1.526% / 1.364%
+     - 1.526% / 1.364%
+   * - standard-cell power, full / quarter / idle
+     - 7.382 / 2.945 / 0.811 mW
+     - 7.424 / 2.964 / 0.821 mW (39.9% and 11.1%)
+
+The project's checks on the final netlists and layouts: 40 of 40 scan chains shift (longest 449 flops),
+the four-state run has no unknown control output, the idle check finds none of 48 macro enables active,
+SLVT is 6.0% of the top's cells, the channel is 8.10 um, the summed IR drop at 1.25 times full load is
+2.191% on VDD and 1.967% on VSS, and the power ratios of the top, the partition and the die are met.
+Flat timing of the die fails in ``func`` by -3.6 ps of setup at SS, from ``u_bank1``'s probe valid
+register into ``u_queue0.probe_data[6]``, and by -0.4 ps of hold at FF inside ``u_bank3`` (both also in the
+first layout). On the setup path each partition's root buffer takes 114 ps at SS, because the top drives the
+partitions' clock pins with 240 ps of slew while their views assume a sharp edge. The tree stage now puts a
+``BUFx12f`` beside each pin; on the same placement that gives 21.8 ps at the pins and brings the
+partitions' registers to 13.3 ps after the top's mean at FF (30.1 ps before). It is not yet routed.

@@ -8,18 +8,21 @@ four hardened partitions (`idir_bank`, one per L2 bank, 256 sets by 8 ways in ei
 macros) and a top (`idir`) with the bank arbiter, the ownership table, eight probe queues in
 `fakeregfile_32x46` macros, the neighbor's fill-bus stage, the TAP and memory BIST.
 
-![whole die after detailed routing, before the ECO stage](runs/idir_routed.png)
+![whole die after detailed routing and the ECO stage](runs/idir_routed.png)
 
-The design is **not signed off**. `signoff` is the sign-off, and only its SIGNOFF PASS counts. The
-partition's third pass (clock gates on every register that can stop, a small clock tree, the port budgets
-between the levels) is routed to GDS with its views, its whole sign-off run gives SIGNOFF PASS (28 checks,
-recorded), and its standard-cell power ratios meet their limits
-([record](runs/partition_third_pass.rst)). The top on those views is routed with no marker and no
-antenna fault, and read +6.7 ps setup and -3.7 ps hold on extracted parasitics; its ECO stage (nine hold
-buffers on the fill stage's outputs) had not finished its route when these figures were taken
-([record](runs/top_back_end.rst)). The top's GDS, whole sign-off run, the die's power ratios, the summed
-IR drop and the flat timing of the die are not yet made. The RTL is not frozen until the top's and the die's power ratios are measured. Figures below come
-from commit `e589ce6` (partition flow and RTL), `7840acf` (top flow) and the runs named.
+Both levels are routed to GDS. The partition (`idir_bank`, third pass) gives SIGNOFF PASS in its whole
+sign-off run ([record](runs/partition_third_pass.rst)), and the top (`idir`), routed on the partition's
+views and finished by its scripted ECO stage, gives SIGNOFF PASS with 29 checks in its whole run
+([record](runs/top_back_end.rst)). Two targets that the command does not judge stay open: flat timing of
+the die misses by 3.6 ps of setup at SS and 0.4 ps of hold at FF, and the partition's hold (+4.6 ps at SS,
++4.9 ps at FF) is under the 5 ps kept for flat timing. The design as a whole is therefore **not signed off**, and each
+open item stands in `signoff/pending` with its figure. The partition's figures come from commit
+`e589ce6`, the top's layout from the flow of commit `375de4b` and its sign-off configuration from
+`78101c4`. Later flow commits change the top's clock tree (a buffer beside each partition clock pin), which
+is not yet routed.
+
+The RTL is frozen at commit `8cc3dcb`: the power ratios are met at both levels and for the die (runs
+below). Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets
 
@@ -27,25 +30,26 @@ from commit `e589ce6` (partition flow and RTL), `7840acf` (top flow) and the run
 |---|---|---|---|---|
 | lookup, request port to probe, uncontended | at most 7 cycles | 6 | bench `+test=latency` | closed |
 | request interval per bank, full load | at most 2.0 cycles | 2.000 | bench `+test=workload` | closed |
-| setup and hold, func and shift, SS, TT and FF, extracted | no negative slack | partition setup +15.0 ps, hold +4.6 ps (estimate, typical-only SRAM views); top routed +6.7 ps and -3.7 ps in the flow before its ECO stage, not signed off | partition sign-off, third pass ([record](runs/partition_third_pass.rst)) | partition closed, top open |
+| setup and hold, func and shift, SS, TT and FF, extracted | no negative slack | partition setup +15.0 ps, hold +4.6 ps; top setup +5.9 ps, hold +6.8 ps (estimates, typical-only SRAM views) | both levels' whole sign-off runs | closed |
+| hold margin kept for flat timing | 5 ps at every corner | partition +4.6 ps at SS and +4.9 ps at FF (+18.2 and +4.6 ps after its ECO for the margin, not under the top); top +6.8, +9.4 and +8.0 ps at SS, TT and FF | sign-off runs, [partition record](runs/partition_third_pass.rst) | open |
+| flat timing of the die, every mode and corner | no negative slack | setup -3.6 ps at SS (`u_bank1` probe valid into `u_queue0`), hold -0.4 ps at FF (inside `u_bank3`); TT and `shift` pass | `scripts/flat_timing.sh` on both levels' sign-off parasitics | open |
 | partition die | at most 16,000 um2 | 15,828 um2 (158.436 x 99.900 um) | partition sign-off, goals | closed |
-| top die | at most 84,500 um2 | 82,785 um2 (398.196 x 207.900 um) by the floorplan | top floorplan | open until routed |
+| top die | at most 84,500 um2 | 82,785 um2 (398.196 x 207.900 um) | top sign-off, goals | closed |
 | planned cells, partition | about 14,500 (ceiling 29,000) | 14,291 synthesized, 15,470 routed | partition sign-off, size | closed |
-| planned cells, top's own | about 13,000 (ceiling 26,000) | 12,049 synthesized, 12,779 placed | top placement | open until routed |
-| SLVT share | at most 32% of cells | 10.1% partition (routed), 7.4% top (placed) | partition third pass, top placement | open until the top is final |
-| channels between partitions | at most 10 um | 8.100 um by the floorplan rule | top floorplan | open until routed |
-| standard-cell power, idle and quarter against full | at most 15% and 40% | partition 14.6% and 38.5% (3.529 mW full); top and die not measured | partition `--only power` per load ([record](runs/partition_third_pass.rst)) | partition closed, top and die open |
-| static IR drop at 1.25 times full load | at most 3% per rail | partition 0.227% VDD, 0.210% VSS at full load (limit 0.4%); top not run | partition sign-off, ir | open |
-| memory BIST in the final netlist | passes on every macro | partition: 8 of 8 (gatesim `+test=bist`) | partition sign-off, gatesim | partition closed |
-| four-state run, no unknown control output after reset | none | 0 on the synthesized netlists of both levels | [four-state record](runs/four_state_reset.rst) | closed on synthesis |
-| scan shift through every chain | all chains | partition 8 of 8 (448 and 449 flops) | `scripts/scan_shift.py idir_bank` on the third pass | partition closed |
-| line and branch coverage | at least 90% | top 99.7% lines, 99.0% branches; partition 99.5%, 99.3% | `--only coverage` ([function](runs/function.rst)), partition sign-off | closed |
+| planned cells, top's own | about 13,000 (ceiling 26,000) | 12,037 synthesized, 18,940 routed (371 tie cells, 140 hold buffers and 6 clock buffers from the ECO among them) | top sign-off, size | closed |
+| SLVT share | at most 32% of cells | partition 10.1%, top 6.0% | `scripts/slvt_share.py` on both final databases | closed |
+| channels between partitions | at most 10 um | 8.10 um | `scripts/channel_widths.tcl` on the final top | closed |
+| standard-cell power, idle and quarter against full | at most 15% and 40% at each level and for the die | partition 14.6% and 38.5%, top 11.1% and 39.9%, die 13.4% and 39.0% (die 21.539 mW at full load) | `--only power` per load at both levels, `scripts/power_ratio.py` | closed |
+| static IR drop at 1.25 times full load, summed over the levels | at most 3% per rail | 2.191% VDD, 1.967% VSS (top 1.526% and 1.364%, partition 0.227% and 0.210%, at full load) | both sign-off runs, `scripts/summed_ir.py` | closed |
+| memory BIST in the final netlist | passes on every macro | all 40 macros pass (gatesim `+test=bist` on the top's final netlist with the partitions') | top sign-off, gatesim | closed |
+| four-state run, no unknown control output after reset | none | 0 on the final netlists of both levels | `scripts/four_state.py --netlist` | closed |
+| idle check | no macro enable high or toggling in the idle window | 0 of 48 on the final netlists | `scripts/idle_check.py --netlist` | closed |
+| scan shift through every chain | all 40 chains | 40 of 40, the longest 449 flops | `scripts/scan_shift.py idir` on the final netlists | closed |
+| line and branch coverage | at least 90% | top 99.7% lines, 99.0% branches; partition 99.5%, 99.3% | `--only coverage`, both sign-off runs | closed |
 | mutants caught | 85% of all, 70% of control | top 26 of 30 and 19 of 20, partition 29 of 30 and 20 of 20 | `--only mutants` | closed |
 
 Figures that rest on the typical-only SRAM views (timing through the macros, power and IR) are estimates.
-Open items and their figures are in `signoff/pending`. The top's ECO stage keeps a retry for the detailed
-router's DRT-1231 stop on a net that the ECO did not touch, a fault of the tool that its own notes
-describe; it stays open until a routed top passes the stage without the retry.
+Open items and their figures are in `signoff/pending`.
 
 ## Using it
 
@@ -56,7 +60,7 @@ models. The ASAP7 kit and the flow's asap7 platform are used where they lie.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: `signoff run --only lock,design,bench,mutants` at both levels, the partition's flow through placement, `signoff run --early` at both levels, and the floorplan check, which must also fail on a bad setting |
+| `make test` | the test command: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition's flow through placement, `signoff run --early` at both levels, and the floorplan check, which must also fail on a bad setting |
 | `make model` | the two Murphi models (outside CI; `apt-get install rumur`) |
 | `make place` | both levels through placement, with the partition's abstract and timing views for the top |
 | `make layout` | both levels to GDS, the partition first and the top on its routed views, with the layout and congestion pictures |
