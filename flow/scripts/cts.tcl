@@ -265,7 +265,11 @@ estimate_parasitics -placement
 # branch of port registers came 70 ps ahead of the mean, where sign-off allows
 # 30. Each branch more than 15 ps early at the slow corner gets a buffer at the
 # head of its net, and one more than 15 ps late loses the nearest delay buffer
-# up its branch, one round at a time.
+# up its branch, one round at a time. A buffer that an earlier round added
+# counts as a delay buffer: the mean moves as branches get buffers, and on the
+# top of the third pass 670 port registers (fill stage and probe queues) ended
+# 40 to 60 ps late behind three such buffers each, which cost 858 hold buffers
+# on the fill inputs at global route.
 proc port_registers {} {
   set inputs {}
   foreach port [all_inputs -no_clocks] {
@@ -299,7 +303,7 @@ proc balance_port_registers {block} {
         # the nearest delay buffer up the branch
         set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
         for {set level 0} {$level < 6 && [llength $driver]} {incr level} {
-          if {[string match delaybuf* [get_full_name $driver]]} {
+          if {[string match delaybuf* [get_full_name $driver]] || [string match early_clk_buffer* [get_full_name $driver]]} {
             dict set late [get_full_name $driver] 1
             break
           }

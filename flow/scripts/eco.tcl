@@ -243,10 +243,77 @@ if {$tie_loads > 1} {
 if {$slow_clocks} {
   repair_clock_slew $clock_slew_limit 20
 }
+# register and macro pins below the hold margin at either corner
+proc hold_endpoints {margin} {
+  set pins {}
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
+                    -endpoint_path_count 1 -slack_max $margin] {
+      set pin [get_property $path endpoint]
+      if {![get_property $pin is_port]} {
+        dict set pins [get_full_name $pin] $pin
+      }
+    }
+  }
+  return $pins
+}
+set short_hold [hold_endpoints $hold_margin]
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -verbose
+
+# endpoints that the hold repair left
+# repair_timing reads a new buffer's net without wires, and the old net with
+# its extracted wires still to the loads that the buffer took over. On the
+# partition's third pass a hold buffer on a sibling load so slowed the driver
+# of u_presence_rmw.probe_id[1] that the repair counted it mended (4.9 to
+# 7.2 ps) with no edit on its path; routed, it read +4.6 ps at FF again, in
+# the flow and in sign-off. Each register or macro pin that stood below the
+# margin before the repair, or stands below it after, and whose path the
+# repair did not edit, gets a buffer of its own ahead of it, where its setup
+# slack in func mode leaves room for one.
+proc hold_leftovers {before margin setup_room placed} {
+  set pins [hold_endpoints $margin]
+  foreach {name pin} $before {
+    dict set pins $name $pin
+  }
+  set edited 0
+  set buffered 0
+  set skipped 0
+  dict for {name pin} $pins {
+    set touched 0
+    foreach corner {slow fast} {
+      foreach point [get_property [find_timing_paths -path_delay min -corner $corner -to $pin] points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {![llength $cell]} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst $cell]
+        if {![dict exists $placed [$inst getName]] || [dict get $placed [$inst getName]] ne [[$inst getMaster] getName]} {
+          set touched 1
+        }
+      }
+    }
+    if {$touched} {
+      incr edited
+      continue
+    }
+    set_case_analysis 0 [get_ports scan_en]
+    set room [get_property $pin slack_max]
+    unset_case_analysis [get_ports scan_en]
+    if {$room < $setup_room} {
+      puts "eco: hold at $name left below the margin, setup slack [format %.1f $room] ps"
+      incr skipped
+      continue
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
+      -buffer_name hold_leftover -net_name hold_leftover
+    incr buffered
+  }
+  puts "eco: of [dict size $pins] endpoints below the hold margin, $edited repaired, $buffered get a buffer, $skipped have no setup room"
+}
+hold_leftovers $short_hold $hold_margin [expr {$setup_margin + 40}] $placed
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -240,6 +240,17 @@ if {$level eq "idir_bank"} {
   place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
 }
 
+# tie cells
+# Synthesis gives each constant one tie cell for the whole level (hilomap
+# -singleton). At the top one TIEHIx1 drove the write masks of the eight
+# probe-queue register files and the TAP reset synchronizer, 371 pins across
+# the die with 5 ns of slew, through placement, the tree and routing. Each load
+# gets a tie cell of its own here, which the placer puts beside it, as the
+# stock flow does at the floorplan.
+foreach pin {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
+  repair_tie_fanout -separation 1 [lindex [get_lib_pins */$pin] 0]
+}
+
 # rows and taps
 tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
   -halo_width_x $macro_halo -halo_width_y $macro_halo

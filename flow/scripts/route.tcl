@@ -83,9 +83,11 @@ if {$setup_slack < -30 || $hold_slack < -10} {
 # detailed route
 # The router stops after 20 iterations instead of 64. On the partition the
 # markers left after the sixth iteration stayed to the end, and each further
-# iteration costs minutes.
+# iteration costs minutes. Its markers are written after every iteration, so
+# that a slow late iteration can be placed (the top's sixth, a guides-tiles
+# iteration on one thread, took 84 of its 216 minutes for 53 markers).
 detailed_route -output_drc $build/5_2_route_drc.rpt -output_maze $build/5_2_maze.log \
-  -droute_end_iter 20 -verbose 1
+  -drc_report_iter_step 1 -droute_end_iter 20 -verbose 1
 
 # antennas
 if {[check_antennas -report_file $build/5_2_antennas.rpt] > 0} {
