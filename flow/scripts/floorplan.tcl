@@ -245,10 +245,16 @@ if {$level eq "idir_bank"} {
 # -singleton). At the top one TIEHIx1 drove the write masks of the eight
 # probe-queue register files and the TAP reset synchronizer, 371 pins across
 # the die with 5 ns of slew, through placement, the tree and routing. Each load
-# gets a tie cell of its own here, which the placer puts beside it, as the
-# stock flow does at the floorplan.
+# gets a tie cell of its own here, as the stock flow does at the floorplan.
+# The repair puts each beside its load, which for a register file's pin is
+# off the rows, so they are left to the placer like every other cell.
 foreach pin {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
   repair_tie_fanout -separation 1 [lindex [get_lib_pins */$pin] 0]
+}
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus NONE
+  }
 }
 
 # rows and taps
