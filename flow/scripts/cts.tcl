@@ -265,11 +265,14 @@ estimate_parasitics -placement
 # branch of port registers came 70 ps ahead of the mean, where sign-off allows
 # 30. Each branch more than 15 ps early at the slow corner gets a buffer at the
 # head of its net, and one more than 15 ps late loses the nearest delay buffer
-# up its branch, one round at a time. A buffer that an earlier round added
-# counts as a delay buffer: the mean moves as branches get buffers, and on the
-# top of the third pass 670 port registers (fill stage and probe queues) ended
-# 40 to 60 ps late behind three such buffers each, which cost 858 hold buffers
-# on the fill inputs at global route.
+# up its branch, one round at a time.
+# At the top, the registers off the ports take part too, since they make most
+# of the mean: on the third pass 1,571 of its 2,695 registers stood 20 to 40 ps
+# ahead of it, and 650 port registers behind clock gates 30 to 60 ps after it
+# with no delay buffer up their branches (85 ps at worst, where sign-off allows
+# 55.5). An early branch of either kind gets a buffer; only port branches
+# lose one. The partition's port registers stay within 14 ps of its mean
+# without this.
 proc port_registers {} {
   set inputs {}
   foreach port [all_inputs -no_clocks] {
@@ -285,25 +288,26 @@ proc port_registers {} {
   }
   return $registers
 }
-proc balance_port_registers {block} {
+proc balance_port_registers {block all} {
   set port_registers [port_registers]
   for {set round 0} {$round < 8} {incr round} {
     lassign [::clock_arrival::measure clk] name arrivals means
     set early {}
     set late {}
     dict for {pin corners} $arrivals {
-      if {![dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]} {
+      set port [dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]
+      if {!$port && !$all} {
         continue
       }
       set offset [expr {[dict get $corners slow] - [dict get $means slow]}]
       set net [get_full_name [get_nets -of_objects $pin]]
       if {$offset < -15e-12} {
         dict set early $net 1
-      } elseif {$offset > 15e-12} {
+      } elseif {$port && $offset > 15e-12} {
         # the nearest delay buffer up the branch
         set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
         for {set level 0} {$level < 6 && [llength $driver]} {incr level} {
-          if {[string match delaybuf* [get_full_name $driver]] || [string match early_clk_buffer* [get_full_name $driver]]} {
+          if {[string match delaybuf* [get_full_name $driver]]} {
             dict set late [get_full_name $driver] 1
             break
           }
@@ -343,7 +347,7 @@ proc balance_port_registers {block} {
     estimate_parasitics -placement
   }
 }
-balance_port_registers $block
+balance_port_registers $block [expr {$level eq "idir"}]
 puts "cts: before repair, setup [format %.1f [func_setup_slack]] ps, hold [format %.1f [worst_slack -min]] ps"
 
 # timing repair at both corners
@@ -366,7 +370,7 @@ detailed_placement
 # Legalizing the repair's buffers moves tree cells, so the port registers are
 # held to the mean once more.
 estimate_parasitics -placement
-balance_port_registers $block
+balance_port_registers $block [expr {$level eq "idir"}]
 detailed_placement
 optimize_mirroring
 check_placement -verbose
