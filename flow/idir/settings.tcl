@@ -10,7 +10,12 @@ set min_layer M2
 set max_layer M7
 
 # placement
-set place_density 0.60
+# The spine's cells fill 29% of the 10 um bins that hold any, but at a target
+# of 0.60 the ownership table packed to 0.60 and reached 0.77 after the tree
+# and repair buffers (fourth pass, global-route database). The detailed
+# router left 500 of its 1,810 markers after the second iteration in the one
+# 20 um square at its west end, at the mouth of the west channel.
+set place_density 0.45
 
 # clock tree
 # the partition's small tree, for the same reason: in idle only the part
