@@ -254,11 +254,6 @@ proc func_setup_slack {} {
   return $slack
 }
 
-# port budgets against the tree
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 # port registers against the mean
 # The builder balances a clock gate with few registers coarsely, and such a
@@ -271,8 +266,12 @@ estimate_parasitics -placement
 # ahead of it, and 650 port registers behind clock gates 30 to 60 ps after it
 # with no delay buffer up their branches (85 ps at worst, where sign-off allows
 # 55.5). An early branch of either kind gets a buffer; only port branches
-# lose one. The partition's port registers stay within 14 ps of its mean
-# without this.
+# lose one. Against the mean of each round, that ratchets: every buffer moves
+# the mean up, and the next round finds more branches early (552 nets in
+# eight rounds, the mean 60 ps later, on the first try with the fourth-pass
+# partition). At the top the registers are therefore held to the mean of the
+# first round. The partition's port registers stay within 14 ps of its mean
+# without either.
 proc port_registers {} {
   set inputs {}
   foreach port [all_inputs -no_clocks] {
@@ -292,6 +291,12 @@ proc balance_port_registers {block all} {
   set port_registers [port_registers]
   for {set round 0} {$round < 8} {incr round} {
     lassign [::clock_arrival::measure clk] name arrivals means
+    if {$all} {
+      if {$round == 0} {
+        set target $means
+      }
+      set means $target
+    }
     set early {}
     set late {}
     dict for {pin corners} $arrivals {
@@ -347,7 +352,23 @@ proc balance_port_registers {block all} {
     estimate_parasitics -placement
   }
 }
-balance_port_registers $block [expr {$level eq "idir"}]
+# port budgets against the tree
+# The SDC's budgets count from the register nearest the mean arrival when it
+# is read. The top's balance moves its mean, so there it comes first, and the
+# repair then reads the budgets from a register at the balanced mean (the
+# first try read them from one 60 ps early and added 4,031 hold buffers).
+set ::clock_tree_built 1
+if {$level eq "idir"} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  balance_port_registers $block 1
+}
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+if {$level ne "idir"} {
+  balance_port_registers $block 0
+}
 puts "cts: before repair, setup [format %.1f [func_setup_slack]] ps, hold [format %.1f [worst_slack -min]] ps"
 
 # timing repair at both corners
