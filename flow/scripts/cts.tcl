@@ -307,7 +307,7 @@ proc balance_port_registers {block all} {
       set offset [expr {[dict get $corners slow] - [dict get $means slow]}]
       set net [get_full_name [get_nets -of_objects $pin]]
       if {$offset < -15e-12} {
-        dict set early $net 1
+        dict lappend early $net $pin
       } elseif {$port && $offset > 15e-12} {
         # the nearest delay buffer up the branch
         set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
@@ -330,9 +330,18 @@ proc balance_port_registers {block all} {
     if {![dict size $early] && ![dict size $late]} {
       break
     }
+    # At the top only the early registers' own pins move behind the buffer: a
+    # register that the builder hangs on a net of the upper tree shares it
+    # with the leaf buffers below, and a buffer ahead of the whole net shifted
+    # every register under it (the fill stage's outputs by 24 ps, behind a
+    # BUFx4f at 39 ps of slew, on the first try of the fourth pass).
     foreach net [dict keys $early] {
-      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L \
-        -load_pins [get_pins -of_objects [get_nets $net] -filter "direction == input"] \
+      if {$all} {
+        set loads [dict get $early $net]
+      } else {
+        set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
+      }
+      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $loads \
         -buffer_name early_clk_buffer -net_name early_clk
     }
     foreach name [dict keys $late] {
