@@ -224,7 +224,39 @@ the flow in ``flow/``. Overflow is that of global routing and DRC that of the de
      - 15,492 cells, 2,674.1 um2; 22 hold buffers from the ECO
      - `partition_third_pass.rst`_
 
+   * - partition, fourth pass (tie cells at the floorplan, ECO check of the hold repair)
+     - ``idir_bank``
+     - GDS, views; SIGNOFF PASS, 28 checks
+     - +7.1 ps
+     - 0
+     - +15.7 ps (SS), +11.1 ps (TT), +8.0 ps (FF)
+     - 0
+     - 0, DRC and LVS pass
+     - 15,728 cells, 2,692.6 um2; 441, 66 and 7 hold buffers at the tree, global route and ECO
+     - `closure_fourth_pass.rst`_
+   * - top on the third pass's views, tie cells at the floorplan, every register in the tree's balance
+     - ``idir``
+     - detailed route, then the ECO stage (not ended)
+     - +4.9 ps (routed, extracted)
+     -
+     - +1.7 ps (routed, extracted)
+     - 0 (two extra iterations)
+     - 0
+     - 551 and 173 hold buffers at the tree and global route
+     - `closure_fourth_pass.rst`_
+   * - top on the fourth pass's views, port registers balanced at their own pins
+     - ``idir``
+     - global route (stopped in its overflow iterations)
+     - -213.2 ps before repair at the tree
+     -
+     - -65.2 ps before repair at the tree
+     - more than 15 extra iterations
+     - not reached
+     - 3,125 hold buffers at the tree
+     - `closure_fourth_pass.rst`_
+
 .. _partition_floorplan.rst: partition_floorplan.rst
+.. _closure_fourth_pass.rst: closure_fourth_pass.rst
 .. _partition_third_pass.rst: partition_third_pass.rst
 .. _partition_full_pass.rst: partition_full_pass.rst
 .. _power_ratio_early.rst: power_ratio_early.rst
@@ -238,8 +270,9 @@ the flow in ``flow/``. Overflow is that of global routing and DRC that of the de
 .. _partition_route.rst: partition_route.rst
 .. _partition_routed_signoff.rst: partition_routed_signoff.rst
 
-Layout pictures: ``idir_bank_placed.png`` and ``idir_placed.png`` (placement, depth 24), and
-``idir_bank_routed.png`` (the partition's third pass), ``idir_routed.png`` (the top on the third pass's
+Layout pictures: ``idir_placed.png`` (placement, depth 24), ``idir_bank_placed.png`` and
+``idir_bank_routed.png`` (the partition's fourth pass, placed and routed), ``ir_idir_bank_VDD.png`` and
+``ir_idir_bank_VSS.png`` (its static IR drop at full load), ``idir_routed.png`` (the top on the third pass's
 views after its ECO stage), ``ir_idir_VDD.png`` and ``ir_idir_VSS.png`` (the top's static IR drop at full load) and ``idir_congestion.png`` (that top's global-route usage). The top's outline in the two depth-24 placement
 rows was first given as 394.308 x 206.820 um. The floorplan rule on the depth-24 partition (158.652 x
 99.900 um) gives 398.412 x 207.900 um, a spine of 81.108 um and a channel of 8.100 um, as the floorplan log
