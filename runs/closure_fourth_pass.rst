@@ -199,6 +199,8 @@ Open
 - The top is not yet rebuilt on the fourth-pass partition's views, so flat timing of the die and the top's
   sign-off stay those of the third pass. The tree's port balance is in place; the input paths' hold
   (above) and the router's time are what the next top build has to bring down.
-- The partition's make at the current commit reruns its tree stage (``cts.tcl`` changed after
-  ``9c9013d``, with the partition's sequence of commands kept), and whether it gives the same database
-  has not been checked.
+- The partition's make at commit ``7062be5`` reruns its tree stage, since ``cts.tcl`` changed after
+  ``9c9013d`` with the partition's sequence of commands kept. Run so at 8 threads on a copy of the
+  fourth pass's build, it wrote a ``4_cts.odb`` identical byte for byte (SHA-256 ``7a40dad0...``), and
+  ``make -C flow finish abstract LEVEL=idir_bank`` then found every later stage up to date: the
+  fourth-pass partition is what the committed flow builds.
