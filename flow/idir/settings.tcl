@@ -10,12 +10,14 @@ set min_layer M2
 set max_layer M7
 
 # placement
-# The spine's cells fill 29% of the 10 um bins that hold any, but at a target
-# of 0.60 the ownership table packed to 0.60 and reached 0.77 after the tree
-# and repair buffers (fourth pass, global-route database). The detailed
-# router left 500 of its 1,810 markers after the second iteration in the one
-# 20 um square at its west end, at the mouth of the west channel.
-set place_density 0.45
+# A target of 0.45 was tried against the ownership table's local density
+# (0.77 after the tree and repair buffers, where the spine averages 0.29). On
+# the fourth-pass partition's views it gave 2,634 hold buffers at the tree
+# stage and a global route that overflowed for more than 15 extra
+# iterations; the same flow at 0.60 gave 458 and 151 hold buffers at the tree
+# and global route, one extra iteration, and +8.4 ps setup and +8.1 ps hold
+# after repair.
+set place_density 0.60
 
 # clock tree
 # the partition's small tree, for the same reason: in idle only the part

@@ -272,6 +272,12 @@ proc func_setup_slack {} {
 # partition). At the top the registers are therefore held to the mean of the
 # first round. The partition's port registers stay within 14 ps of its mean
 # without either.
+# An early port register costs no hold on its input paths, which count from
+# the reference register's early arrival and the capture's late one with no
+# credit for the clock path that they share (30 ps at FF on the top's 290 ps);
+# raised to the mean, the top's port registers needed 3,125 hold buffers at
+# the tree stage. At the top they therefore get a buffer only when more than
+# 40 ps early, within sign-off's 55.5 ps.
 proc port_registers {} {
   set inputs {}
   foreach port [all_inputs -no_clocks] {
@@ -306,7 +312,7 @@ proc balance_port_registers {block all} {
       }
       set offset [expr {[dict get $corners slow] - [dict get $means slow]}]
       set net [get_full_name [get_nets -of_objects $pin]]
-      if {$offset < -15e-12} {
+      if {$offset < ($all && $port ? -40e-12 : -15e-12)} {
         dict lappend early $net $pin
       } elseif {$port && $offset > 15e-12} {
         # the nearest delay buffer up the branch
