@@ -244,7 +244,7 @@ the flow in ``flow/``. Overflow is that of global routing and DRC that of the de
      - 0
      - 551 and 173 hold buffers at the tree and global route
      - `closure_fourth_pass.rst`_
-   * - top on the fourth pass's views, port registers balanced at their own pins
+   * - top on the fourth pass's views, port registers balanced at their own pins, density 0.45
      - ``idir``
      - global route (stopped in its overflow iterations)
      - -213.2 ps before repair at the tree
@@ -253,6 +253,16 @@ the flow in ``flow/``. Overflow is that of global routing and DRC that of the de
      - more than 15 extra iterations
      - not reached
      - 3,125 hold buffers at the tree
+     - `closure_fourth_pass.rst`_
+   * - same, a port register buffered only when 40 ps early, density 0.60 (4 threads)
+     - ``idir``
+     - global route
+     - +8.4 ps after global-route repair (-41.4 ps before)
+     -
+     - +8.1 ps after global-route repair (-9.0 ps before)
+     - 0 (one extra iteration)
+     - not reached
+     - 458 and 151 hold buffers at the tree and global route
      - `closure_fourth_pass.rst`_
 
 .. _partition_floorplan.rst: partition_floorplan.rst

@@ -107,7 +107,8 @@ every corner, and the port budgets count from the register nearest that mean. Th
 at 46.8 ps. Its next build (commit ``2c36540``, with a buffer beside each partition clock pin) stood at
 60.0 ps at the tree stage and needed 858 hold buffers at global route on the fill inputs. Four attempts
 followed, each judged at the tree stage (``cts:`` lines) and by the distribution of arrivals against the
-mean (analysis sessions on ``4_cts.odb`` and ``4_1_tree.odb``):
+mean (analysis sessions on ``4_cts.odb`` and ``4_1_tree.odb``). The last two rows were placed at a
+density of 0.45 (see below):
 
 .. list-table::
    :header-rows: 1
@@ -140,15 +141,38 @@ mean (analysis sessions on ``4_cts.odb`` and ``4_1_tree.odb``):
      - 3,125
      - port registers balanced; hold on the input paths still -45 to -51 ps before repair
 
-The last row balances the port registers, but not the hold of the input paths. The reference register
+The fifth row balances the port registers, but not the hold of the input paths. The reference register
 stands at the mean (``u_queue5.head[1]``, 288.7 ps at FF, a fill-output register 293.1 ps), yet
 ``fill_in_data`` into ``u_fill_stage.fill_out_data`` reads -45 ps before repair: the launch counts from
 the reference register's early arrival (derate 0.95) and the capture from the late one (1.05), and the
 timer gives no reconvergence credit for the clock path that they share, which at FF is 290 ps long, nine
 source buffers and the root included. That run's global route then needed more than 15 extra iterations
 against overflow, and it was stopped there. The cost of the input paths' hold falls with the top's
-latency and with the fill-output registers clocked early (their setup slack is 380 ps); neither is done
-yet.
+latency and with the fill-output registers clocked early (their setup slack is 380 ps).
+
+Two more runs on the fourth-pass views, 4 threads each, from the same tree code (commit ``cb30c0f``: a
+port register gets a buffer only when more than 40 ps early, since an early port register costs its
+input paths no hold), stopped after global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement density
+     - port registers off the mean, SS / FF
+     - hold buffers, tree / global route
+     - global route
+   * - 0.45 (commit ``eda719f``)
+     - 37.3 / 21.8 ps
+     - 2,634 / not reached
+     - more than 15 extra iterations against overflow; stopped
+   * - 0.60
+     - 27.3 / 14.2 ps
+     - 458 / 151
+     - one extra iteration; setup -41.4 and hold -9.0 ps before repair, +8.4 and +8.1 ps after
+
+The lower density, meant to thin the ownership table for the router, spread the spine's logic and cost
+both hold and routing resources, so the top's density is back at 0.60. The router's time at 0.60 on
+these views is not yet measured.
 
 Top on the third-pass partition with these fixes
 ------------------------------------------------
@@ -184,7 +208,8 @@ minutes to 3, and a stubborn-tiles iteration of 35 minutes to none. The router n
 after every iteration (``-drc_report_iter_step 1``). After the second iteration 500 of the 1,810 lay in one
 20 um square at the west end of the ownership table, at the mouth of the west channel. That table packs
 to 0.60 to 0.77 in 10 um bins, where the spine's cells fill 0.29 on average, so the top's placement
-density goes from 0.60 to 0.45 (commit ``eda719f``). The ECO stage then found::
+density went from 0.60 to 0.45 (commit ``eda719f``), which did not stand (see the runs above). The ECO stage of this
+top then found::
 
     eco: routed, setup 4.9 ps, hold 1.7 ps
     eco: port reference 4.0 ps off the mean, margins setup 4.0 ps, hold 9.0 ps
@@ -197,8 +222,8 @@ Open
 ----
 
 - The top is not yet rebuilt on the fourth-pass partition's views, so flat timing of the die and the top's
-  sign-off stay those of the third pass. The tree's port balance is in place; the input paths' hold
-  (above) and the router's time are what the next top build has to bring down.
+  sign-off stay those of the third pass. A build at commit ``cb30c0f`` (8 threads, the committed
+  default) has its stages up to the tree saved; its routing, ECO stage and sign-off are next.
 - The partition's make at commit ``7062be5`` reruns its tree stage, since ``cts.tcl`` changed after
   ``9c9013d`` with the partition's sequence of commands kept. Run so at 8 threads on a copy of the
   fourth pass's build, it wrote a ``4_cts.odb`` identical byte for byte (SHA-256 ``7a40dad0...``), and
