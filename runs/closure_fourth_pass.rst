@@ -223,7 +223,9 @@ Open
 
 - The top is not yet rebuilt on the fourth-pass partition's views, so flat timing of the die and the top's
   sign-off stay those of the third pass. A build at commit ``cb30c0f`` (8 threads, the committed
-  default) has its stages up to the tree saved; its routing, ECO stage and sign-off are next.
+  default) has its stages up to the tree saved, with the same tree-stage figures as the 4-thread run at
+  0.60 (458 hold buffers, mean 478.2 and 280.4 ps, port registers within 27.3 and 14.2 ps); its
+  routing, ECO stage and sign-off are next.
 - The partition's make at commit ``7062be5`` reruns its tree stage, since ``cts.tcl`` changed after
   ``9c9013d`` with the partition's sequence of commands kept. Run so at 8 threads on a copy of the
   fourth pass's build, it wrote a ``4_cts.odb`` identical byte for byte (SHA-256 ``7a40dad0...``), and
