@@ -36,9 +36,6 @@ proc func_setup_slack {} {
 foreach corner {slow fast} {
   read_spef -corner $corner $build/5_route.spef
 }
-set setup_slack [func_setup_slack]
-set hold_slack [worst_slack -min]
-puts "eco: routed, setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps"
 
 # Port budgets count from the register that the SDC's at_mean_arrival finds
 # nearest the mean clock arrival. Sign-off, one corner a session, finds the
@@ -46,7 +43,11 @@ puts "eco: routed, setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_
 # register for both, which stands a few ps off each corner's mean (3.9 ps at
 # slow in the partition's third pass, where the flow read hold on a request
 # input 4.3 ps better than sign-off did). Port paths read that much better or
-# worse here, so both margins grow by the largest such offset.
+# worse here. Only paths through ports count from that register, so at the
+# top the ports' budgets are tightened by the largest such offset on both
+# sides, and paths between registers keep the plain margins. (Raising both margins for
+# every path instead gave the top's fourth pass, at 21.3 ps of offset, 3,604
+# hold buffers on register-to-register and scan paths.)
 proc reference_offset {} {
   set worst 0.0
   foreach {key pin} [array get ::clock_arrival::chosen] {
@@ -60,9 +61,52 @@ proc reference_offset {} {
   return [sta::time_sta_ui $worst]
 }
 set offset [reference_offset]
-set setup_margin $offset
-set hold_margin [expr {5 + $offset}]
-puts "eco: port reference [format %.1f $offset] ps off the mean, margins setup [format %.1f $setup_margin] ps, hold [format %.1f $hold_margin] ps"
+# The SDC's budgets and port groups (read by setup.tcl at global level) again,
+# each input arriving earlier at its minimum and later at its maximum by the
+# offset, each output required earlier and held longer by it.
+proc tighten_ports {offset} {
+  set groups [list \
+    $::outside $::bank_delay $::bank_inputs $::bank_outputs \
+    $::outside $::core_delay $::core_inputs $::core_outputs \
+    $::outside $::fill_delay $::fill_inputs $::fill_outputs \
+    $::outside $::test_delay [get_ports {scan_en scan_in* rst_n}] [get_ports scan_out*] \
+    $::outside_tck $::tap_delay [get_ports {tms tdi}] [get_ports tdo] \
+    $::outside_tck $::tap_reset_delay [get_ports trst_n] {}]
+  foreach {reference budget inputs outputs} $groups {
+    set_input_delay {*}$reference -max [expr {$budget + $offset}] $inputs
+    set_input_delay {*}$reference -min [expr {-$offset}] $inputs
+    if {[llength $outputs]} {
+      set_output_delay {*}$reference -max [expr {$budget + $offset}] $outputs
+      set_output_delay {*}$reference -min [expr {-$offset}] $outputs
+    }
+  }
+}
+proc port_hold_slack {} {
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay min -from [all_inputs] -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  foreach path [find_timing_paths -path_delay min -to [all_outputs] -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+# The top tightens its ports. The partition, whose offset is a few ps (2.9 in
+# its fourth pass), raises both margins by it, as its signed-off build did.
+if {$level eq "idir"} {
+  set setup_margin 0.0
+  set hold_margin 5.0
+  set port_hold_before [port_hold_slack]
+  tighten_ports $offset
+  puts "eco: port reference [format %.1f $offset] ps off the mean; port budgets tightened by it (worst port hold [format %.1f $port_hold_before] to [format %.1f [port_hold_slack]] ps), margins setup [format %.1f $setup_margin] ps, hold [format %.1f $hold_margin] ps"
+} else {
+  set setup_margin $offset
+  set hold_margin [expr {5 + $offset}]
+  puts "eco: port reference [format %.1f $offset] ps off the mean, margins setup [format %.1f $setup_margin] ps, hold [format %.1f $hold_margin] ps"
+}
+set setup_slack [func_setup_slack]
+set hold_slack [worst_slack -min]
+puts "eco: routed, setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps"
 
 # Synthesis gives each constant one tie cell for the whole level (hilomap
 # -singleton). At the top, one TIEHIx1 drove the write masks of the eight
@@ -307,8 +351,13 @@ proc hold_leftovers {before margin setup_room placed} {
       incr skipped
       continue
     }
+    # The buffer and its net are numbered from one counter: with one prefix
+    # for both, an instance and a wire share a name, which the written
+    # Verilog cannot hold and sign-off's parasitics do not match (43 buffers
+    # on the fourth-pass top: yosys stopped on the netlist, 32 nets read
+    # without parasitics).
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
-      -buffer_name hold_leftover -net_name hold_leftover
+      -buffer_name hold_leftover -net_name hold_leftover_net
     incr buffered
   }
   puts "eco: of [dict size $pins] endpoints below the hold margin, $edited repaired, $buffered get a buffer, $skipped have no setup room"
