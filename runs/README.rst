@@ -265,6 +265,19 @@ the flow in ``flow/``. Overflow is that of global routing and DRC that of the de
      - 458 and 151 hold buffers at the tree and global route
      - `closure_fourth_pass.rst`_
 
+   * - same, 8 threads, through detailed route, the ECO stage (every path's margin raised by the
+       reference's 21.3 ps) and the whole sign-off
+     - ``idir``
+     - GDS; sign-off fails (parasitics, setup, gate-level simulation)
+     - -25.7 ps (+4.0 ps routed, before the ECO stage)
+     - -197.6 ps
+     - +10.6 ps (SS), +9.8 ps (FF) in the flow's report
+     - 0 (one extra iteration)
+     - 0; sign-off's DRC and LVS pass
+     - 21,972 cells, 2,986.3 um2; 458, 151 and 3,604 hold buffers at the tree, global route and ECO
+     - `closure_fifth_pass.rst`_
+
+.. _closure_fifth_pass.rst: closure_fifth_pass.rst
 .. _partition_floorplan.rst: partition_floorplan.rst
 .. _closure_fourth_pass.rst: closure_fourth_pass.rst
 .. _partition_third_pass.rst: partition_third_pass.rst

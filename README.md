@@ -20,8 +20,11 @@ partition's views, so the die's figures (flat timing, die power, summed IR) are 
 and flat timing of the die misses there by 3.6 ps of setup at SS and 0.4 ps of hold at FF. The design as a
 whole is therefore **not signed off**, and each open item stands in `signoff/pending` with its figure.
 Later flow commits change the top's clock tree (a buffer beside each partition clock pin, port registers
-balanced against the mean), its tie cells and its placement density; a top built with them on the
-fourth-pass views has not yet been routed.
+balanced against the mean), its tie cells and its placement density. A top built with them on the
+fourth-pass views (commit `cb30c0f`) was routed and signed off whole and did not pass: its ECO stage gave
+32 nets without parasitics, a netlist that gate-level simulation could not read, and setup -25.7 ps at SS
+([record](runs/closure_fifth_pass.rst)). The ECO stage is fixed for both causes (commit `70a4e7d`); no top
+has yet been routed through it.
 
 The RTL is frozen at commit `8cc3dcb`: the power ratios are met at both levels and for the die (runs
 below). Later RTL changes need a reason from a report, a review or a failing test.
