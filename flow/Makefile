@@ -43,6 +43,8 @@ ifeq ($(LEVEL),idir)
   # every stage reads the partition's views through libraries.tcl or its own
   # corner set-up, so each one runs again when they change
   COMMON += $(BLOCK_VIEWS)
+  # the top's settings source its port budgets
+  COMMON += $(CURDIR)/idir/ports.tcl
 endif
 
 # A stage runs again only when the content of one of its inputs changes. Each

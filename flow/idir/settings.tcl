@@ -36,3 +36,6 @@ set max_transition 160
 set scan_chains 8
 set scan_first_port 32
 set scan_exclude {*_sync.* u_tap.*}
+
+# port budgets of the route and ECO stages
+source [file join [file dirname [info script]] ports.tcl]

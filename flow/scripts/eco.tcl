@@ -43,11 +43,7 @@ foreach corner {slow fast} {
 # register for both, which stands a few ps off each corner's mean (3.9 ps at
 # slow in the partition's third pass, where the flow read hold on a request
 # input 4.3 ps better than sign-off did). Port paths read that much better or
-# worse here. Only paths through ports count from that register, so at the
-# top the ports' budgets are tightened by the largest such offset on both
-# sides, and paths between registers keep the plain margins. (Raising both margins for
-# every path instead gave the top's fourth pass, at 21.3 ps of offset, 3,604
-# hold buffers on register-to-register and scan paths.)
+# worse here.
 proc reference_offset {} {
   set worst 0.0
   foreach {key pin} [array get ::clock_arrival::chosen] {
@@ -60,46 +56,20 @@ proc reference_offset {} {
   }
   return [sta::time_sta_ui $worst]
 }
-set offset [reference_offset]
-# The SDC's budgets and port groups (read by setup.tcl at global level) again,
-# each input arriving earlier at its minimum and later at its maximum by the
-# offset, each output required earlier and held longer by it.
-proc tighten_ports {offset} {
-  set groups [list \
-    $::outside $::bank_delay $::bank_inputs $::bank_outputs \
-    $::outside $::core_delay $::core_inputs $::core_outputs \
-    $::outside $::fill_delay $::fill_inputs $::fill_outputs \
-    $::outside $::test_delay [get_ports {scan_en scan_in* rst_n}] [get_ports scan_out*] \
-    $::outside_tck $::tap_delay [get_ports {tms tdi}] [get_ports tdo] \
-    $::outside_tck $::tap_reset_delay [get_ports trst_n] {}]
-  foreach {reference budget inputs outputs} $groups {
-    set_input_delay {*}$reference -max [expr {$budget + $offset}] $inputs
-    set_input_delay {*}$reference -min [expr {-$offset}] $inputs
-    if {[llength $outputs]} {
-      set_output_delay {*}$reference -max [expr {$budget + $offset}] $outputs
-      set_output_delay {*}$reference -min [expr {-$offset}] $outputs
-    }
-  }
-}
-proc port_hold_slack {} {
-  set worst 1e9
-  foreach path [find_timing_paths -path_delay min -from [all_inputs] -group_path_count 1] {
-    set worst [expr {min($worst, [get_property $path slack])}]
-  }
-  foreach path [find_timing_paths -path_delay min -to [all_outputs] -group_path_count 1] {
-    set worst [expr {min($worst, [get_property $path slack])}]
-  }
-  return $worst
-}
-# The top tightens its ports. The partition, whose offset is a few ps (2.9 in
-# its fourth pass), raises both margins by it, as its signed-off build did.
-if {$level eq "idir"} {
+# A level whose settings define its port budgets (the top's ports.tcl)
+# tightens only the port paths, by the side and the amount that sign-off reads
+# worse, and keeps plain margins for the paths between registers. (Raising
+# both margins of every path by the offset instead gave the top's fourth
+# pass, at 21.3 ps of offset, 3,604 hold buffers on register-to-register and
+# scan paths.) The partition, whose offset is a few ps (2.9 in its fourth
+# pass), raises both margins by it, as its signed-off build did.
+if {[info procs ::flow_port_budgets] ne ""} {
   set setup_margin 0.0
   set hold_margin 5.0
-  set port_hold_before [port_hold_slack]
-  tighten_ports $offset
-  puts "eco: port reference [format %.1f $offset] ps off the mean; port budgets tightened by it (worst port hold [format %.1f $port_hold_before] to [format %.1f [port_hold_slack]] ps), margins setup [format %.1f $setup_margin] ps, hold [format %.1f $hold_margin] ps"
+  flow_port_budgets eco
+  puts "eco: margins setup [format %.1f $setup_margin] ps, hold [format %.1f $hold_margin] ps"
 } else {
+  set offset [reference_offset]
   set setup_margin $offset
   set hold_margin [expr {5 + $offset}]
   puts "eco: port reference [format %.1f $offset] ps off the mean, margins setup [format %.1f $setup_margin] ps, hold [format %.1f $hold_margin] ps"

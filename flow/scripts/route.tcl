@@ -48,6 +48,12 @@ global_route -congestion_iterations 50 -congestion_report_file $build/5_1_conges
 estimate_parasitics -global_routing
 puts "route: global route, setup [format %.1f [func_setup_slack]] ps, hold [format %.1f [worst_slack -min]] ps"
 
+# A level's own port budgets for the repair, where its settings define them
+# (the top's, in its ports.tcl).
+if {[info procs ::flow_port_budgets] ne ""} {
+  flow_port_budgets route
+}
+
 # repair on global-route parasitics
 set_max_transition $max_transition [current_design]
 repair_design -slew_margin 20 -cap_margin 20
