@@ -202,6 +202,27 @@ proc repair_clock_slew {limit reach} {
       if {abs($centre_x - $driver_x) + abs($centre_y - $driver_y) <= $reach} {
         continue
       }
+      # Registers beside the group go behind its buffer too, even below the
+      # limit. Left on the driver's net, two TAP reset synchronizer flops 10 um
+      # from a new buffer, under the limit before the ECO, were reached by the
+      # rerouted long wire and read 69 ps at TT in sign-off.
+      foreach pin [get_pins -of_objects $sta_net -filter "direction==input"] {
+        if {$pin in $pins || ![get_property $pin is_clock]
+            || [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+          continue
+        }
+        lassign [iterm_xy [sta::sta_to_db_pin $pin]] x y
+        if {abs($x - $centre_x) + abs($y - $centre_y) <= $reach} {
+          lappend pins $pin
+        }
+      }
+      set left {}
+      foreach sink $sinks {
+        if {[lindex $sink 0] ni $pins} {
+          lappend left $sink
+        }
+      }
+      set sinks $left
       insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $pins -location [list $centre_x $centre_y] \
         -buffer_name clock_slew_buffer -net_name clock_slew
       incr buffers
