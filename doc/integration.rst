@@ -8,10 +8,12 @@ memory BIST. Its ports and their behaviour are specified in the Interface docume
 them in the Instruction directory specification. The figures below come from the partition's third pass
 (signed off) and the top routed on its views; the README states which checks of the die are still open.
 The partition's fourth pass (commit ``9c9013d``, signed off, record ``runs/closure_fourth_pass.rst``)
-changes its figures as follows, and no top has yet been routed on its views: clock latency 250.0 ps at SS
-in sign-off (279.6 ps before), hold +15.7, +11.1 and +8.0 ps at SS, TT and FF, static IR 0.271% on VSS,
-standard-cell power 3.580, 1.361 and 0.500 mW at full, quarter and idle load (total 15.711, 13.412 and
-12.500 mW), and the same pin order.
+changes its figures as follows: clock latency 250.0 ps at SS in sign-off (279.6 ps before), hold +15.7,
++11.1 and +8.0 ps at SS, TT and FF, static IR 0.271% on VSS, standard-cell power 3.580, 1.361 and 0.500 mW
+at full, quarter and idle load (total 15.711, 13.412 and 12.500 mW), and the same pin order. The top built
+on the fourth pass's views (commit ``e2a4b28``, signed off at its own level, record
+``runs/closure_sixth_pass.rst``) keeps the outline, the pins and the grid, and its figures are in that
+record.
 
 Placement in the cluster
 ------------------------

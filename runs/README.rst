@@ -277,7 +277,20 @@ the flow in ``flow/``. Overflow is that of global routing and DRC that of the de
      - 21,972 cells, 2,986.3 um2; 458, 151 and 3,604 hold buffers at the tree, global route and ECO
      - `closure_fifth_pass.rst`_
 
+   * - both levels from an empty build folder; the top's port budgets signed per side, and the ECO
+       stage's clock-slew buffers taking their neighbours (commits ``f51f7fc`` and ``e2a4b28``)
+     - ``idir``
+     - GDS; SIGNOFF PASS (29 checks)
+     - +2.7 ps at SS in sign-off (+8.4 ps at global route)
+     - 0
+     - +5.7 ps (FF), +8.1 ps (TT), +13.3 ps (SS) in sign-off
+     - 0 (one extra iteration)
+     - 0; sign-off's DRC and LVS pass
+     - 18,354 cells, 2,722.5 um2; 458, 151 and 29 hold buffers at the tree, global route and ECO
+     - `closure_sixth_pass.rst`_
+
 .. _closure_fifth_pass.rst: closure_fifth_pass.rst
+.. _closure_sixth_pass.rst: closure_sixth_pass.rst
 .. _partition_floorplan.rst: partition_floorplan.rst
 .. _closure_fourth_pass.rst: closure_fourth_pass.rst
 .. _partition_third_pass.rst: partition_third_pass.rst
@@ -294,9 +307,11 @@ the flow in ``flow/``. Overflow is that of global routing and DRC that of the de
 .. _partition_routed_signoff.rst: partition_routed_signoff.rst
 
 Layout pictures: ``idir_placed.png`` (placement, depth 24), ``idir_bank_placed.png`` and
-``idir_bank_routed.png`` (the partition's fourth pass, placed and routed), ``ir_idir_bank_VDD.png`` and
-``ir_idir_bank_VSS.png`` (its static IR drop at full load), ``idir_routed.png`` (the top on the third pass's
-views after its ECO stage), ``ir_idir_VDD.png`` and ``ir_idir_VSS.png`` (the top's static IR drop at full load) and ``idir_congestion.png`` (that top's global-route usage). The top's outline in the two depth-24 placement
+``idir_bank_routed.png`` (the partition's fourth pass, placed and routed, the same layout as its build at
+``e2a4b28``), ``ir_idir_bank_VDD.png`` and
+``ir_idir_bank_VSS.png`` (its static IR drop at full load), ``idir_routed.png`` (the top at ``e2a4b28`` after its
+ECO stage), ``ir_idir_VDD.png`` and ``ir_idir_VSS.png`` (its static IR drop at full load) and
+``idir_congestion.png`` (its global-route usage). The top's outline in the two depth-24 placement
 rows was first given as 394.308 x 206.820 um. The floorplan rule on the depth-24 partition (158.652 x
 99.900 um) gives 398.412 x 207.900 um, a spine of 81.108 um and a channel of 8.100 um, as the floorplan log
 of the later runs shows. The unknown control outputs of the netlist four-state run are traced in

@@ -10,24 +10,20 @@ macros) and a top (`idir`) with the bank arbiter, the ownership table, eight pro
 
 ![whole die after detailed routing and the ECO stage](runs/idir_routed.png)
 
-Both levels are routed to GDS. The partition (`idir_bank`) gives SIGNOFF PASS in its whole sign-off run on
-its fourth pass (commit `9c9013d`, [record](runs/closure_fourth_pass.rst)), with hold of at least +8.0 ps at
-every corner. The top (`idir`), routed on the views of the partition's third pass
-([record](runs/partition_third_pass.rst)) and finished by its scripted ECO stage, gives SIGNOFF PASS with 29
-checks in its whole run ([record](runs/top_back_end.rst)); its layout comes from the flow of commit
-`375de4b` and its sign-off configuration from `78101c4`. No top has yet been routed on the fourth-pass
-partition's views, so the die's figures (flat timing, die power, summed IR) are those of the third pass,
-and flat timing of the die misses there by 3.6 ps of setup at SS and 0.4 ps of hold at FF. The design as a
-whole is therefore **not signed off**, and each open item stands in `signoff/pending` with its figure.
-Later flow commits change the top's clock tree (a buffer beside each partition clock pin, port registers
-balanced against the mean), its tie cells and its placement density. A top built with them on the
-fourth-pass views (commit `cb30c0f`) was routed and signed off whole and did not pass: its ECO stage gave
-32 nets without parasitics, a netlist that gate-level simulation could not read, and setup -25.7 ps at SS
-([record](runs/closure_fifth_pass.rst)). The ECO stage is fixed for both causes (commit `70a4e7d`); no top
-has yet been routed through it.
+Both levels are routed to GDS and built by the committed flow from an empty build folder. The partition
+(`idir_bank`) gives SIGNOFF PASS with 28 checks in its whole sign-off run, with hold of at least +8.0 ps at
+every corner; its build at commit `e2a4b28` is the same layout as its fourth pass
+([record](runs/closure_fourth_pass.rst)). The top (`idir`), routed on that partition's views and finished
+by its scripted ECO stage at commit `e2a4b28`, gives SIGNOFF PASS with 29 checks in its whole run, with
+setup +2.7 ps at SS and hold of at least +5.6 ps at every corner ([record](runs/closure_sixth_pass.rst)).
+Two targets of the die are still missed on these netlists, so the design as a whole is **not signed off**:
+flat timing of the die misses hold by 42.8 ps at SS on the fill bus's inputs, because the top's tree
+matches its registers to the partitions' latest register rather than to their mean, and the top's
+standard-cell power at quarter load is 40.8% of full load (at most 40%). Each stands in `signoff/pending`
+with its figure and cause.
 
-The RTL is frozen at commit `8cc3dcb`: the power ratios are met at both levels and for the die (runs
-below). Later RTL changes need a reason from a report, a review or a failing test.
+The RTL is frozen at commit `8cc3dcb`, on which the third pass met the power ratios at both levels and for
+the die. Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets
 
@@ -35,17 +31,17 @@ below). Later RTL changes need a reason from a report, a review or a failing tes
 |---|---|---|---|---|
 | lookup, request port to probe, uncontended | at most 7 cycles | 6 | bench `+test=latency` | closed |
 | request interval per bank, full load | at most 2.0 cycles | 2.000 | bench `+test=workload` | closed |
-| setup and hold, func and shift, SS, TT and FF, extracted | no negative slack | partition setup +7.1 ps, hold +8.0 ps (fourth pass); top setup +5.9 ps, hold +6.8 ps (third pass; estimates, typical-only SRAM views) | both levels' whole sign-off runs | closed |
-| hold margin kept for flat timing | 5 ps at every corner | partition +15.7, +11.1 and +8.0 ps at SS, TT and FF (fourth pass); top +6.8, +9.4 and +8.0 ps (third pass, on the third-pass partition's views) | sign-off runs, [fourth-pass record](runs/closure_fourth_pass.rst) | closed at each level; the top on the fourth-pass views is not built |
-| flat timing of the die, every mode and corner | no negative slack | setup -3.6 ps at SS (`u_bank1` probe valid into `u_queue0`), hold -0.4 ps at FF (inside `u_bank3`); TT and `shift` pass (third pass of both levels) | `scripts/flat_timing.sh` on both levels' sign-off parasitics | open |
+| setup and hold, func and shift, SS, TT and FF, extracted | no negative slack | partition setup +7.1 ps, hold +8.0 ps; top setup +2.7 ps, hold +5.7 ps (estimates, typical-only SRAM views) | both levels' whole sign-off runs at `e2a4b28` | closed |
+| hold margin kept for flat timing | 5 ps at every corner | partition +15.7, +11.1 and +8.0 ps at SS, TT and FF; top +13.3, +8.1 and +5.7 ps | both levels' whole sign-off runs at `e2a4b28` | closed at each level |
+| flat timing of the die, every mode and corner | no negative slack | hold -42.8, -24.1 and -16.5 ps at SS, TT and FF in `func` (fill bus inputs into `u_fill_stage`), setup +0.4 ps at SS; `shift` passes | `scripts/flat_timing.sh` on both levels' sign-off parasitics at `e2a4b28` | open |
 | partition die | at most 16,000 um2 | 15,828 um2 (158.436 x 99.900 um) | partition sign-off, goals | closed |
 | top die | at most 84,500 um2 | 82,785 um2 (398.196 x 207.900 um) | top sign-off, goals | closed |
-| planned cells, partition | about 14,500 (ceiling 29,000) | 14,291 synthesized, 15,728 routed (fourth pass) | partition sign-off, size | closed |
-| planned cells, top's own | about 13,000 (ceiling 26,000) | 12,037 synthesized, 18,940 routed (371 tie cells, 140 hold buffers and 6 clock buffers from the ECO among them) | top sign-off, size | closed |
-| SLVT share | at most 32% of cells | partition 9.8% (fourth pass), top 6.0% | `scripts/slvt_share.py` on both final databases | closed |
+| planned cells, partition | about 14,500 (ceiling 29,000) | 14,291 synthesized, 15,728 routed | partition sign-off, size | closed |
+| planned cells, top's own | about 13,000 (ceiling 26,000) | 12,037 synthesized, 18,354 routed (379 tie cells and 638 hold buffers among them) | top sign-off, size | closed |
+| SLVT share | at most 32% of cells | partition 9.8%, top 6.0% | `scripts/slvt_share.py` on both final databases | closed |
 | channels between partitions | at most 10 um | 8.10 um | `scripts/channel_widths.tcl` on the final top | closed |
-| standard-cell power, idle and quarter against full | at most 15% and 40% at each level and for the die | partition 14.0% and 38.0% (fourth pass; 14.6% and 38.5% on the third), top 11.1% and 39.9%, die 13.4% and 39.0% (third pass, die 21.539 mW at full load) | `--only power` per load at both levels, `scripts/power_ratio.py` | closed |
-| static IR drop at 1.25 times full load, summed over the levels | at most 3% per rail | 2.191% VDD, 1.967% VSS (third pass: top 1.526% and 1.364%, partition 0.227% and 0.210%, at full load; the fourth-pass partition reads 0.242% and 0.271%) | both sign-off runs, `scripts/summed_ir.py` | closed |
+| standard-cell power, idle and quarter against full | at most 15% and 40% at each level and for the die | partition 14.0% and 38.0%, die 13.4% and 39.0% (21.465 mW at full load), top 12.2% and **40.8%** | `--only power` per load at both levels, `scripts/power_ratio.py` | open (top at quarter load) |
+| static IR drop at 1.25 times full load, summed over the levels | at most 3% per rail | 2.215% VDD, 2.048% VSS (top 1.530% and 1.367%, partition 0.242% and 0.271%, at full load) | both sign-off runs, `scripts/summed_ir.py` | closed |
 | memory BIST in the final netlist | passes on every macro | all 40 macros pass (gatesim `+test=bist` on the top's final netlist with the partitions') | top sign-off, gatesim | closed |
 | four-state run, no unknown control output after reset | none | 0 on the final netlists of both levels | `scripts/four_state.py --netlist` | closed |
 | idle check | no macro enable high or toggling in the idle window | 0 of 48 on the final netlists | `scripts/idle_check.py --netlist` | closed |
