@@ -35,11 +35,13 @@ PARTITION ?= $(ROOT)/build/flow/idir_bank
 PARTITION_VIEWS ?= final
 VIEW_DIR := $(if $(filter placed,$(PARTITION_VIEWS)),$(PARTITION)/placed,$(PARTITION))
 ifeq ($(LEVEL),idir)
-  BLOCK_VIEWS := $(VIEW_DIR)/idir_bank.lef $(foreach corner,$(CORNERS),$(VIEW_DIR)/idir_bank_$(corner).lib)
+  BLOCK_VIEWS := $(VIEW_DIR)/idir_bank.lef $(foreach corner,$(CORNERS),$(VIEW_DIR)/idir_bank_$(corner).lib $(VIEW_DIR)/idir_bank_$(corner).latency)
   export BLOCK_LEFS := $(VIEW_DIR)/idir_bank.lef
   export BLOCK_LIBS_slow := $(VIEW_DIR)/idir_bank_slow.lib
   export BLOCK_LIBS_fast := $(VIEW_DIR)/idir_bank_fast.lib
   export BLOCK_LIBS_typical := $(VIEW_DIR)/idir_bank_typical.lib
+  export BLOCK_LATENCY_slow := $(VIEW_DIR)/idir_bank_slow.latency
+  export BLOCK_LATENCY_fast := $(VIEW_DIR)/idir_bank_fast.latency
   # every stage reads the partition's views through libraries.tcl or its own
   # corner set-up, so each one runs again when they change
   COMMON += $(BLOCK_VIEWS)

@@ -42,7 +42,7 @@ $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds $(BUIL
 $(HASH)/views: $(BUILD)/final.odb $(BUILD)/final.spef FORCE
 	$(call hash,$(filter-out FORCE,$^) $(CURDIR)/scripts/abstract.tcl $(COMMON))
 
-$(BUILD)/$(LEVEL).lef $(foreach corner,$(CORNERS),$(BUILD)/$(LEVEL)_$(corner).lib) &: $(HASH)/views
+$(BUILD)/$(LEVEL).lef $(foreach corner,$(CORNERS),$(BUILD)/$(LEVEL)_$(corner).lib $(BUILD)/$(LEVEL)_$(corner).latency) &: $(HASH)/views
 	@mkdir -p $(LOGS)
 	@for corner in $(CORNERS); do \
 	  echo "abstract: $$corner"; \

@@ -199,16 +199,19 @@ if {[llength $partition_pins]} {
   estimate_parasitics -placement
 
   # source latency
-  # A partition's registers arrive the latency of its own tree after its pin
-  # (max_clock_tree_path in its view). Buffers go in ahead of the top's tree
-  # root, one at a time, until the top's registers arrive no earlier than
-  # half a buffer before the partitions' registers at the slow corner.
+  # A partition's registers arrive on average the mean latency that its
+  # abstract stage writes beside its views after its pin. Buffers go in ahead
+  # of the top's tree root, one at a time, until the top's registers arrive
+  # no earlier than half a buffer before the partitions' registers at the
+  # slow corner. Balanced against the view's max_clock_tree_path instead, the
+  # latest partition register, the top's registers stood 86 ps after the
+  # partitions' mean at SS, and flat timing, whose port budgets count from
+  # the die's mean, missed hold into the fill stage by 43 ps.
   set ::clock_tree_built 1
   foreach corner {slow fast} {
-    set view [open [lindex $::env(BLOCK_LIBS_$corner) 0]]
-    regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} [read $view] -> latency
-    close $view
-    dict set partition_latency $corner $latency
+    set file [open $::env(BLOCK_LATENCY_$corner)]
+    dict set partition_latency $corner [string trim [read $file]]
+    close $file
   }
   proc partition_lead {pins partition_latency corner} {
     set top [mean_clock_arrival clk $corner]

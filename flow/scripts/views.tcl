@@ -9,3 +9,6 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/placed/$level.lef
 }
 write_timing_model -library_name ${level}_$corner -cell_name $level $build/placed/${level}_$corner.lib
+set file [open $build/placed/${level}_$corner.latency w]
+puts $file [format %.3f [mean_clock_arrival clk]]
+close $file
