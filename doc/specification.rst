@@ -421,7 +421,9 @@ Each core's queue is a ``fakeregfile_32x46`` with 32 entries. Every probe belong
 a round probes a core at most once, so a queue can never overflow. A probe goes straight into the port
 register when nothing is queued or being read ahead of it, and otherwise through the macro, which takes two
 cycles. A probe is sent while the core's outstanding count is below its ``CREDITS`` register, and it counts
-as outstanding from the cycle it is committed to the port.
+as outstanding from the cycle it is committed to the port. The macro's read and write clocks are gated by
+its read and write enables, so its read data holds between reads; the queue uses it only in the cycle after
+a read.
 
 Directory ready
 ~~~~~~~~~~~~~~~
@@ -781,6 +783,14 @@ because it stays open while done is held.
      - ``u_port_gate``
      - ``probe_data``
      - ``port_load``
+   * - probe queue
+     - ``u_regfile.u_read_gate``
+     - the read clock of the queue's ``fakeregfile_32x46``
+     - the macro's read enable (a pop, or a BIST read)
+   * - probe queue
+     - ``u_regfile.u_write_gate``
+     - the write clock of the queue's ``fakeregfile_32x46``
+     - the macro's write enable (a push, or a BIST write)
    * - BIST control
      - ``u_sequence_gate``
      - ``start_seen``, the sequence registers, ``fail`` and every register of ``u_march``

@@ -124,6 +124,7 @@ module idir_probe_queue
 
   idir_regfile_32x46 u_regfile (
     .clk           (clk),
+    .test_enable   (scan_en),
     .read_enable   (macro_read_enable),
     .read_address  (macro_read_address),
     .read_data     (read_data),
