@@ -12,7 +12,7 @@ endif
 
 # clock tree and timing repair
 $(HASH)/cts: $(BUILD)/3_3_place.odb FORCE
-	$(call hash,$< $(CURDIR)/scripts/cts.tcl $(COMMON))
+	$(call hash,$< $(CURDIR)/scripts/cts.tcl $(CURDIR)/scripts/source_latency.tcl $(COMMON))
 
 $(BUILD)/4_cts.odb: $(HASH)/cts
 	$(call openroad_stage,cts,4_cts)
@@ -26,7 +26,7 @@ $(BUILD)/5_route.odb $(BUILD)/5_route.spef &: $(HASH)/route
 
 # last timing repair on the routed database
 $(HASH)/eco: $(BUILD)/5_route.odb $(BUILD)/5_route.spef FORCE
-	$(call hash,$(filter-out FORCE,$^) $(CURDIR)/scripts/eco.tcl $(COMMON))
+	$(call hash,$(filter-out FORCE,$^) $(CURDIR)/scripts/eco.tcl $(CURDIR)/scripts/source_latency.tcl $(COMMON))
 
 $(BUILD)/5_eco.odb: $(HASH)/eco
 	$(call openroad_stage,eco,5_eco)

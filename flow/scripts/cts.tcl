@@ -33,14 +33,10 @@ buffer_ports
 # its view and the builder pads the whole tree to match (193 delay buffers and
 # 1.2 ns of latency at the top). The pins are taken off before the tree and
 # get a feed of their own after it.
-set partition_pins {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] && ![string match fake* [$master getName]]} {
-    set pin [$inst findITerm clk]
-    lappend partition_pins $pin
-    $pin disconnect
-  }
+source [file join [file dirname [info script]] source_latency.tcl]
+set partition_pins [partition_clock_pins $block]
+foreach pin $partition_pins {
+  $pin disconnect
 }
 
 # clock tree
@@ -208,31 +204,10 @@ if {[llength $partition_pins]} {
   # partitions' mean at SS, and flat timing, whose port budgets count from
   # the die's mean, missed hold into the fill stage by 43 ps.
   set ::clock_tree_built 1
-  foreach corner {slow fast} {
-    set file [open $::env(BLOCK_LATENCY_$corner)]
-    dict set partition_latency $corner [string trim [read $file]]
-    close $file
-  }
-  proc partition_lead {pins partition_latency corner} {
-    set top [mean_clock_arrival clk $corner]
-    set arrivals {}
-    foreach pin $pins {
-      set sta_pin [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
-      lappend arrivals [dict get [::clock_arrival::at_vertex [lindex [$sta_pin vertices] 0] rise] clk $corner]
-    }
-    set partition [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] * 1e12 + [dict get $partition_latency $corner]}]
-    expr {$partition - $top}
-  }
+  set partition_latency [read_partition_latency]
   set step 0
   while {[set lead [partition_lead $partition_pins $partition_latency slow]] > 10 && $step < 16} {
-    set loads {}
-    foreach iterm [$port_net getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne $feed} {
-        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      }
-    }
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $loads -location $port \
-      -buffer_name clk_source_delay -net_name clk_source_delay
+    add_source_buffer $block $feed
     incr step
     estimate_parasitics -placement
   }

@@ -4,9 +4,21 @@ source $::env(PLATFORM_TCL)
 set build $::env(BUILD)
 set level $::env(LEVEL)
 
-# slow and fast corners in one session
-define_corners slow fast
-foreach {corner variable} {slow WC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES} {
+# slow and fast corners in one session, and at the top the typical one too
+# Sign-off judges hold at TT as well. On the first top balanced to the
+# partitions' mean, whose ECO stage repaired hold at SS and FF only, a scan
+# path in the ownership table read +5.5 ps at SS and +4.6 ps at TT. In the
+# partition TT stands 3 ps above its other corners (+11.1 ps against +8.0 at
+# FF, fourth pass).
+set eco_corners {slow fast}
+if {$level eq "idir"} {
+  lappend eco_corners typical
+}
+define_corners {*}$eco_corners
+foreach {corner variable} {slow WC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES typical TC_NLDM_LIB_FILES} {
+  if {$corner ni $eco_corners} {
+    continue
+  }
   set libs [concat $::env($variable) $::env(ADDITIONAL_LIBS)]
   if {[info exists ::env(BLOCK_LIBS_$corner)]} {
     lappend libs {*}$::env(BLOCK_LIBS_$corner)
@@ -33,7 +45,7 @@ proc func_setup_slack {} {
 }
 
 # parasitics extracted at the end of routing, one read for each corner
-foreach corner {slow fast} {
+foreach corner $eco_corners {
   read_spef -corner $corner $build/5_route.spef
 }
 
@@ -77,6 +89,30 @@ if {[info procs ::flow_port_budgets] ne ""} {
 set setup_slack [func_setup_slack]
 set hold_slack [worst_slack -min]
 puts "eco: routed, setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps"
+
+# source latency on the routed layout
+# The tree stage holds the top's registers to the partitions' on estimated
+# wires. Routed and extracted, the top's tree came out faster than that: on
+# the build that first balanced to the partitions' mean, the top's mean at SS
+# fell from 382.9 ps at the tree stage to 354.1 ps while the partitions'
+# stayed, so that they stood 32.7 ps after the top's registers, and flat
+# timing, whose port budgets count from the die's mean, missed setup by
+# 4.6 ps from bank_req_op into the configuration decoder. The lead is read
+# again here on the extracted wires, and buffers go in at the clock port
+# ahead of the top's tree, one at a time, while the partitions' registers
+# stand more than 10 ps (half a buffer) after the top's at SS.
+set block [ord::get_db_block]
+source [file join [file dirname [info script]] source_latency.tcl]
+set partition_pins [partition_clock_pins $block]
+set source_lead 0.0
+if {[llength $partition_pins]} {
+  set partition_latency [read_partition_latency]
+  foreach corner {slow fast} {
+    puts [format "eco: %s, partition registers %.1f ps after the top's mean" $corner \
+      [partition_lead $partition_pins $partition_latency $corner]]
+  }
+  set source_lead [partition_lead $partition_pins $partition_latency slow]
+}
 
 # Synthesis gives each constant one tie cell for the whole level (hilomap
 # -singleton). At the top, one TIEHIx1 drove the write masks of the eight
@@ -238,7 +274,8 @@ puts "eco: $slow_clocks clock nets with register clock pins over $clock_slew_lim
 # the margin that flat timing of the die needs (hold inside a level reads a
 # few ps worse there). A repair costs a detailed route of the whole level, so
 # it is started only below the margins, and leaves them behind it.
-if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin && $tie_loads <= 1 && !$slow_clocks} {
+if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin && $tie_loads <= 1 && !$slow_clocks
+    && $source_lead <= 10} {
   file copy -force $build/5_route.odb $build/5_eco.odb
   exit
 }
@@ -270,6 +307,29 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+if {$source_lead > 10} {
+  # the partition feed's first buffer is the other load of the port's net
+  set feed ""
+  foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+    if {[string match partition_clk_buffer* [[$iterm getInst] getName]]} {
+      set feed [[$iterm getInst] getName]
+    }
+  }
+  if {$feed eq ""} {
+    error "eco: the clock port's net reaches no partition feed"
+  }
+  # The new nets have no extracted wires; they lie beside the port.
+  set steps 0
+  while {$source_lead > 10 && $steps < 4} {
+    add_source_buffer $block $feed
+    incr steps
+    set source_lead [partition_lead $partition_pins $partition_latency slow]
+  }
+  foreach corner {slow fast} {
+    puts [format "eco: %s, partition registers %.1f ps after the top's mean, %d source buffers added" $corner \
+      [partition_lead $partition_pins $partition_latency $corner] $steps]
+  }
+}
 if {$tie_loads > 1} {
   foreach pin {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
     repair_tie_fanout -separation 1 [lindex [get_lib_pins */$pin] 0]
@@ -281,7 +341,7 @@ if {$slow_clocks} {
 # register and macro pins below the hold margin at either corner
 proc hold_endpoints {margin} {
   set pins {}
-  foreach corner {slow fast} {
+  foreach corner $::eco_corners {
     foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
                     -endpoint_path_count 1 -slack_max $margin] {
       set pin [get_property $path endpoint]
@@ -318,7 +378,7 @@ proc hold_leftovers {before margin setup_room placed} {
   set skipped 0
   dict for {name pin} $pins {
     set touched 0
-    foreach corner {slow fast} {
+    foreach corner $::eco_corners {
       foreach point [get_property [find_timing_paths -path_delay min -corner $corner -to $pin] points] {
         set cell [get_cells -quiet -of_objects [get_property $point pin]]
         if {![llength $cell]} {
