@@ -49,6 +49,22 @@ foreach corner $eco_corners {
   read_spef -corner $corner $build/5_route.spef
 }
 
+# partitions' clock-to-output paths at the early side
+# A partition's timing view gives each arc one table, which the SDC derates
+# by 0.95 at the early side as any cell. Through the partition's own cells and
+# wires, flat timing reads those paths about 4% sooner: u_bank2's
+# probe_addr[22] left its pin 168.1 ps after the clock at FF against the
+# view's 175.2 ps, and flat timing missed hold into a probe-queue macro by
+# 3.0 ps where the top's sign-off read +3.8 ps. Here the partitions' arcs are
+# derated by 0.90 at the early side, so that hold on the paths that they
+# launch is repaired against the sooner figure.
+source [file join [file dirname [info script]] source_latency.tcl]
+set block [ord::get_db_block]
+set partition_pins [partition_clock_pins $block]
+if {[llength $partition_pins]} {
+  set_timing_derate -early 0.90 -cell_delay [lmap pin $partition_pins {get_cells [[$pin getInst] getName]}]
+}
+
 # Port budgets count from the register that the SDC's at_mean_arrival finds
 # nearest the mean clock arrival. Sign-off, one corner a session, finds the
 # one nearest that corner's mean; this session holds two corners and takes one
@@ -101,9 +117,6 @@ puts "eco: routed, setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_
 # again here on the extracted wires, and buffers go in at the clock port
 # ahead of the top's tree, one at a time, while the partitions' registers
 # stand more than 10 ps (half a buffer) after the top's at SS.
-set block [ord::get_db_block]
-source [file join [file dirname [info script]] source_latency.tcl]
-set partition_pins [partition_clock_pins $block]
 set source_lead 0.0
 if {[llength $partition_pins]} {
   set partition_latency [read_partition_latency]
