@@ -283,12 +283,38 @@ set clock_slew_limit 60
 set slow_clocks [dict size [slow_clock_nets $clock_slew_limit]]
 puts "eco: $slow_clocks clock nets with register clock pins over $clock_slew_limit ps"
 
+# clock gates that drive macros
+# The tree builder puts no buffer behind a clock gate that drives a macro's
+# clock pin alone. Each probe-queue register file has such a gate on each
+# port, an ICGx1, which drove its 25 fF pin with 383 to 395 ps of slew at SS
+# in the first sign-off with those gates, against the library's 320 ps, and
+# took 173 ps to do so. A gate whose macro clock pins see more than the
+# registers' limit gets a buffer beside them.
+proc slow_macro_gates {limit} {
+  set gates {}
+  foreach cell [get_cells -quiet -filter "ref_name =~ ICG*" *] {
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set pins {}
+    foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] && [get_property $pin slew_max] > $limit} {
+        lappend pins $pin
+      }
+    }
+    if {[llength $pins]} {
+      dict set gates [get_full_name $cell] $pins
+    }
+  }
+  return $gates
+}
+set slow_gates [dict size [slow_macro_gates $clock_slew_limit]]
+puts "eco: $slow_gates clock gates with macro clock pins over $clock_slew_limit ps"
+
 # The routed database stands when nothing fails and hold has 5 ps to spare,
 # the margin that flat timing of the die needs (hold inside a level reads a
 # few ps worse there). A repair costs a detailed route of the whole level, so
 # it is started only below the margins, and leaves them behind it.
 if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin && $tie_loads <= 1 && !$slow_clocks
-    && $source_lead <= 10} {
+    && !$slow_gates && $source_lead <= 10} {
   file copy -force $build/5_route.odb $build/5_eco.odb
   exit
 }
@@ -350,6 +376,21 @@ if {$tie_loads > 1} {
 }
 if {$slow_clocks} {
   repair_clock_slew $clock_slew_limit 20
+}
+dict for {gate pins} [slow_macro_gates $clock_slew_limit] {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign [iterm_xy [sta::sta_to_db_pin $pin]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $pins \
+    -location [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]] \
+    -buffer_name macro_clock_buffer -net_name macro_clk
+}
+if {$slow_gates} {
+  puts "eco: a buffer behind each of $slow_gates clock gates, [dict size [slow_macro_gates $clock_slew_limit]] left over $clock_slew_limit ps"
 }
 # register and macro pins below the hold margin at either corner
 proc hold_endpoints {margin} {
