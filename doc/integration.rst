@@ -5,15 +5,10 @@ The instruction directory (``idir``) is one hard block per cluster, placed besid
 L2. It holds four copies of the hardened partition ``idir_bank``, one per L2 bank, and a spine with the bank
 arbiter, the ownership table, eight probe-queue macros, the stage of the neighbor's fill bus, the TAP and
 memory BIST. Its ports and their behaviour are specified in the Interface document, and the design behind
-them in the Instruction directory specification. The figures below come from the partition's third pass
-(signed off) and the top routed on its views; the README states which checks of the die are still open.
-The partition's fourth pass (commit ``9c9013d``, signed off, record ``runs/closure_fourth_pass.rst``)
-changes its figures as follows: clock latency 250.0 ps at SS in sign-off (279.6 ps before), hold +15.7,
-+11.1 and +8.0 ps at SS, TT and FF, static IR 0.271% on VSS, standard-cell power 3.580, 1.361 and 0.500 mW
-at full, quarter and idle load (total 15.711, 13.412 and 12.500 mW), and the same pin order. The top built
-on the fourth pass's views (commit ``e2a4b28``, signed off at its own level, record
-``runs/closure_sixth_pass.rst``) keeps the outline, the pins and the grid, and its figures are in that
-record.
+them in the Instruction directory specification. The figures below come from the partition's fourth pass
+(commit ``9c9013d``, signed off, record ``runs/closure_fourth_pass.rst``, reproduced at the commit that the
+README names) and the top routed on its views in the seventh pass (record ``runs/closure_seventh_pass.rst``),
+unless a figure names another run. The README states which targets are closed.
 
 Placement in the cluster
 ------------------------
@@ -137,9 +132,15 @@ Clocks and resets
      - TAP only, asynchronous to ``clk``. ``tdo`` changes on the falling edge.
 
 Uncertainty is 33 ps for setup and 8 ps for hold on both clocks in both modes. ``clk`` enters on the south
-edge at the spine. There is no divided clock. A partition's registers see ``clk`` 279.6 ps after its clock
-pin at SS, 197.6 ps at TT and 152.2 ps at FF (mean arrival, third-pass sign-off run), and the top's feed
-reaches the four partition pins early by that much. ``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``,
+edge at the spine. There is no divided clock. A partition's registers see ``clk`` on average 221.5 ps after a
+sharp edge at its clock pin at SS, 161.3 ps at TT and 127.6 ps at FF (mean arrival, written by the
+partition's abstract stage beside its views), and the top's feed reaches the four partition pins early by
+that much. The top's tree stage adds buffers at the clock port, ahead of the top's own tree, until the
+partitions' registers stand no more than 10 ps after the top's at SS, and its ECO stage measures that
+again on the extracted wires and adds more if needed. In the seventh pass the partitions' registers stand
+20.6 ps before the top's at SS and 6.1 ps after them at FF (ECO stage, routed). Flat timing of the die
+counts port budgets from the register nearest the die's mean, so a chip-level budget should allow for that
+spread. ``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``,
 and it opens every clock gate.
 
 ``rst_n`` resets the ``clk`` domain through a two-stage synchronizer at the top and one more register in
@@ -419,8 +420,8 @@ Port timing
 
 The constraints (``constraints/idir.sdc``) count every external delay from the mean clock arrival at the
 block's registers, not from the ``clk`` port, once the clock tree exists. A chip-level budget for these
-ports therefore includes the block's clock insertion delay, 447.3 ps at SS and 261.8 ps at FF at the top's
-registers (mean, final flow report). Every
+ports therefore includes the block's clock insertion delay, 403.7 ps at SS and 230.7 ps at FF at the top's
+registers (mean, final flow report of the seventh pass). Every
 input is driven by a ``BUFx4_ASAP7_75t_R`` and every output loads 4 fF. Minimum delays are 0.
 
 .. list-table::
@@ -550,26 +551,27 @@ Results
    * - sign-off
      - SIGNOFF PASS, 28 checks
      - SIGNOFF PASS, 29 checks
-     - ``runs/partition_third_pass.rst``, ``runs/top_back_end.rst``
+     - ``runs/closure_fourth_pass.rst``, ``runs/closure_seventh_pass.rst``
    * - setup and hold slack, ``func`` and ``shift``, SS, TT and FF
-     - setup +15.0 ps; hold +4.6, +8.8 and +4.9 ps at SS, TT and FF (estimates, typical-only SRAM views)
-     - setup +5.9 ps; hold +6.8, +9.4 and +8.0 ps at SS, TT and FF (estimates, typical-only register file views)
+     - setup +7.1 ps; hold +15.7, +11.1 and +8.0 ps at SS, TT and FF (estimates, typical-only SRAM views)
+     - setup +1.3 ps; hold +11.8, +9.2 and +6.8 ps at SS, TT and FF (estimates, typical-only register file
+       views)
      - both levels' whole sign-off runs
    * - mean clock arrival at the registers
-     - 279.6 ps at SS, 197.6 ps at TT, 152.2 ps at FF
-     - 447.3 ps at SS, 261.8 ps at FF (final flow report)
+     - 221.5, 161.3 and 127.6 ps after a sharp edge at the clock pin at SS, TT and FF (abstract stage)
+     - 403.7 ps at SS, 230.7 ps at FF (final flow report)
      - both levels' runs
    * - routing markers, antennas
      - 0 and 0
      - 0 and 0
      - both levels' runs
    * - static IR drop at full load
-     - 0.227% VDD, 0.210% VSS (estimates)
-     - 1.526% VDD, 1.364% VSS, worst at ``u_bank1`` (estimates)
+     - 0.242% VDD, 0.271% VSS (estimates)
+     - 1.528% VDD, 1.366% VSS, worst at ``u_bank1`` (estimates)
      - both levels' whole sign-off runs
    * - standard-cell power at TT, full, quarter and idle load
-     - 3.529, 1.358 and 0.515 mW (38.5% and 14.6%)
-     - 7.424, 2.964 and 0.821 mW (39.9% and 11.1%); die 21.539, 8.396 and 2.882 mW (39.0% and 13.4%)
+     - 3.580, 1.361 and 0.500 mW (38.0% and 14.0%)
+     - 6.662, 2.638 and 0.675 mW (39.6% and 10.1%); die 20.982, 8.082 and 2.677 mW (38.5% and 12.8%)
      - ``signoff run --only power -D load=...`` on each level, ``scripts/power_ratio.py``
    * - DRC and LVS
      - pass, no marker of the kit's rules; LVS traces metal and vias to the cells' pins

@@ -623,7 +623,11 @@ Clocking
 ``clk`` enters at the south edge of the spine. Registers are clock-gated by the valid bit of the pipeline
 stage or queue entry they belong to, through ``idir_clock_gate`` around the ASAP7 ICG with its test enable
 on ``scan_en``. Gating a whole unit by its activity would clock the lookup pipeline half the time at quarter
-load, so no unit-wide gate is used. In idle no gate opens and no macro is enabled.
+load, so no unit-wide gate is used. In idle no gate opens and no macro is enabled. The probe queues'
+register files also have a gate on each port's clock, opened by that port's enable, so that their sixteen
+clock pins stand still in idle. The partitions' SRAMs keep the free clock: a presence macro's enable comes
+from the tag compare late in the cycle before its access, and the partition meets its power ratios without
+such gates (38.0% and 14.0% of full load at quarter load and idle, fourth pass).
 
 A gate's enable is true in every cycle in which one of its registers can change, so gating changes no value
 at a port. A register with a synchronous reset has the reset in its gate's enable, and a register whose gate

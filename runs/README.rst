@@ -289,8 +289,22 @@ the flow in ``flow/``. Overflow is that of global routing and DRC that of the de
      - 18,354 cells, 2,722.5 um2; 458, 151 and 29 hold buffers at the tree, global route and ECO
      - `closure_sixth_pass.rst`_
 
+   * - the top's tree and ECO stage balanced to the partitions' mean latency, hold repaired at TT, the
+       partitions' early arcs derated in the ECO stage, register-file clocks gated (commits ``369c008`` to
+       ``47372ed``)
+     - ``idir``
+     - GDS; SIGNOFF PASS (29 checks); flat timing passes
+     - +1.3 ps at SS in sign-off (+5.7 ps at global route)
+     - 0
+     - +6.8 ps (FF), +9.2 ps (TT), +11.8 ps (SS) in sign-off
+     - 0 (one extra iteration)
+     - 0; sign-off's DRC and LVS pass
+     - 17,748 cells, 2,679.4 um2; 285 hold buffers at the tree
+     - `closure_seventh_pass.rst`_
+
 .. _closure_fifth_pass.rst: closure_fifth_pass.rst
 .. _closure_sixth_pass.rst: closure_sixth_pass.rst
+.. _closure_seventh_pass.rst: closure_seventh_pass.rst
 .. _partition_floorplan.rst: partition_floorplan.rst
 .. _closure_fourth_pass.rst: closure_fourth_pass.rst
 .. _partition_third_pass.rst: partition_third_pass.rst
@@ -309,7 +323,7 @@ the flow in ``flow/``. Overflow is that of global routing and DRC that of the de
 Layout pictures: ``idir_placed.png`` (placement, depth 24), ``idir_bank_placed.png`` and
 ``idir_bank_routed.png`` (the partition's fourth pass, placed and routed, the same layout as its build at
 ``e2a4b28``), ``ir_idir_bank_VDD.png`` and
-``ir_idir_bank_VSS.png`` (its static IR drop at full load), ``idir_routed.png`` (the top at ``e2a4b28`` after its
+``ir_idir_bank_VSS.png`` (its static IR drop at full load), ``idir_routed.png`` (the top at ``47372ed`` after its
 ECO stage), ``ir_idir_VDD.png`` and ``ir_idir_VSS.png`` (its static IR drop at full load) and
 ``idir_congestion.png`` (its global-route usage). The top's outline in the two depth-24 placement
 rows was first given as 394.308 x 206.820 um. The floorplan rule on the depth-24 partition (158.652 x

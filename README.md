@@ -10,20 +10,20 @@ macros) and a top (`idir`) with the bank arbiter, the ownership table, eight pro
 
 ![whole die after detailed routing and the ECO stage](runs/idir_routed.png)
 
-Both levels are routed to GDS and built by the committed flow from an empty build folder. The partition
-(`idir_bank`) gives SIGNOFF PASS with 28 checks in its whole sign-off run, with hold of at least +8.0 ps at
-every corner; its build at commit `e2a4b28` is the same layout as its fourth pass
-([record](runs/closure_fourth_pass.rst)). The top (`idir`), routed on that partition's views and finished
-by its scripted ECO stage at commit `e2a4b28`, gives SIGNOFF PASS with 29 checks in its whole run, with
-setup +2.7 ps at SS and hold of at least +5.6 ps at every corner ([record](runs/closure_sixth_pass.rst)).
-Two targets of the die are still missed on these netlists, so the design as a whole is **not signed off**:
-flat timing of the die misses hold by 42.8 ps at SS on the fill bus's inputs, because the top's tree
-matches its registers to the partitions' latest register rather than to their mean, and the top's
-standard-cell power at quarter load is 40.8% of full load (at most 40%). Each stands in `signoff/pending`
-with its figure and cause.
+Both levels are routed to GDS and built by the committed flow. The partition (`idir_bank`) gives
+SIGNOFF PASS with 28 checks in its whole sign-off run, with hold of at least +8.0 ps at every corner; its
+build at commit `bc33364` is the same layout as its fourth pass ([record](runs/closure_fourth_pass.rst)).
+The top (`idir`), routed on that partition's views and finished by its scripted ECO stage at commit
+`47372ed`, gives SIGNOFF PASS with 29 checks in its whole run, with setup +1.3 ps at SS and hold of at
+least +6.8 ps at every corner ([record](runs/closure_seventh_pass.rst)). Flat timing of the die passes in
+every mode and corner, and the power ratios, IR, SLVT, channel, idle, scan and four-state targets are met on the same netlists.
+Every target of the table below is closed. The release (1.0) is not yet declared: it needs `make signoff`
+from a clean checkout and `signoff run --release` at each level.
 
-The RTL is frozen at commit `8cc3dcb`, on which the third pass met the power ratios at both levels and for
-the die. Later RTL changes need a reason from a report, a review or a failing test.
+The RTL was frozen at commit `8cc3dcb`. One change followed, for a reason from the power report: commit
+`7624a05` gates the probe-queue register files' clocks by their enables, because their sixteen 25 fF
+clock pins switched in every cycle at every load and held the top's quarter-load ratio at 40.7%. Later RTL
+changes need a reason from a report, a review or a failing test.
 
 ## Targets
 
@@ -31,17 +31,17 @@ the die. Later RTL changes need a reason from a report, a review or a failing te
 |---|---|---|---|---|
 | lookup, request port to probe, uncontended | at most 7 cycles | 6 | bench `+test=latency` | closed |
 | request interval per bank, full load | at most 2.0 cycles | 2.000 | bench `+test=workload` | closed |
-| setup and hold, func and shift, SS, TT and FF, extracted | no negative slack | partition setup +7.1 ps, hold +8.0 ps; top setup +2.7 ps, hold +5.7 ps (estimates, typical-only SRAM views) | both levels' whole sign-off runs at `e2a4b28` | closed |
-| hold margin kept for flat timing | 5 ps at every corner | partition +15.7, +11.1 and +8.0 ps at SS, TT and FF; top +13.3, +8.1 and +5.7 ps | both levels' whole sign-off runs at `e2a4b28` | closed at each level |
-| flat timing of the die, every mode and corner | no negative slack | hold -42.8, -24.1 and -16.5 ps at SS, TT and FF in `func` (fill bus inputs into `u_fill_stage`), setup +0.4 ps at SS; `shift` passes | `scripts/flat_timing.sh` on both levels' sign-off parasitics at `e2a4b28` | open |
+| setup and hold, func and shift, SS, TT and FF, extracted | no negative slack | partition setup +7.1 ps, hold +8.0 ps; top setup +1.3 ps, hold +6.8 ps (estimates, typical-only SRAM views) | both levels' whole sign-off runs (partition at `bc33364`, top at `47372ed`) | closed |
+| hold margin kept for flat timing | 5 ps at every corner | partition +15.7, +11.1 and +8.0 ps at SS, TT and FF; top +11.8, +9.2 and +6.8 ps | both levels' whole sign-off runs (partition at `bc33364`, top at `47372ed`) | closed |
+| flat timing of the die, every mode and corner | no negative slack | setup +1.3 ps at SS in `func`; hold +3.2, +8.5 and +7.1 ps at SS, TT and FF in `func`; `shift` passes | `scripts/flat_timing.sh` on both levels' sign-off parasitics at `47372ed` | closed |
 | partition die | at most 16,000 um2 | 15,828 um2 (158.436 x 99.900 um) | partition sign-off, goals | closed |
 | top die | at most 84,500 um2 | 82,785 um2 (398.196 x 207.900 um) | top sign-off, goals | closed |
 | planned cells, partition | about 14,500 (ceiling 29,000) | 14,291 synthesized, 15,728 routed | partition sign-off, size | closed |
-| planned cells, top's own | about 13,000 (ceiling 26,000) | 12,037 synthesized, 18,354 routed (379 tie cells and 638 hold buffers among them) | top sign-off, size | closed |
-| SLVT share | at most 32% of cells | partition 9.8%, top 6.0% | `scripts/slvt_share.py` on both final databases | closed |
+| planned cells, top's own | about 13,000 (ceiling 26,000) | 11,862 synthesized, 17,748 routed | top sign-off, size | closed |
+| SLVT share | at most 32% of cells | partition 9.8%, top 7.3% | `scripts/slvt_share.py` on both final databases | closed |
 | channels between partitions | at most 10 um | 8.10 um | `scripts/channel_widths.tcl` on the final top | closed |
-| standard-cell power, idle and quarter against full | at most 15% and 40% at each level and for the die | partition 14.0% and 38.0%, die 13.4% and 39.0% (21.465 mW at full load), top 12.2% and **40.8%** | `--only power` per load at both levels, `scripts/power_ratio.py` | open (top at quarter load) |
-| static IR drop at 1.25 times full load, summed over the levels | at most 3% per rail | 2.215% VDD, 2.048% VSS (top 1.530% and 1.367%, partition 0.242% and 0.271%, at full load) | both sign-off runs, `scripts/summed_ir.py` | closed |
+| standard-cell power, idle and quarter against full | at most 15% and 40% at each level and for the die | partition 14.0% and 38.0%, top 10.1% and 39.6% (6.662, 2.638 and 0.675 mW at full, quarter and idle load), die 12.8% and 38.5% (20.982 mW at full load) | `--only power` per load at both levels, `scripts/power_ratio.py` | closed |
+| static IR drop at 1.25 times full load, summed over the levels | at most 3% per rail | 2.214% VDD, 2.047% VSS (top 1.528% and 1.366%, partition 0.242% and 0.271%, at full load) | both sign-off runs, `scripts/summed_ir.py` | closed |
 | memory BIST in the final netlist | passes on every macro | all 40 macros pass (gatesim `+test=bist` on the top's final netlist with the partitions') | top sign-off, gatesim | closed |
 | four-state run, no unknown control output after reset | none | 0 on the final netlists of both levels | `scripts/four_state.py --netlist` | closed |
 | idle check | no macro enable high or toggling in the idle window | 0 of 48 on the final netlists | `scripts/idle_check.py --netlist` | closed |
@@ -50,7 +50,7 @@ the die. Later RTL changes need a reason from a report, a review or a failing te
 | mutants caught | 85% of all, 70% of control | top 26 of 30 and 19 of 20, partition 29 of 30 and 20 of 20 | `--only mutants` | closed |
 
 Figures that rest on the typical-only SRAM views (timing through the macros, power and IR) are estimates.
-Open items and their figures are in `signoff/pending`.
+`signoff/pending` lists what is still open; it is empty.
 
 ## Using it
 
