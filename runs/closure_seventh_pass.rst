@@ -311,10 +311,11 @@ Open
 ----
 
 - Nothing of closure's targets. ``signoff/pending`` is empty.
-- The partition was built at commit ``bc33364``. Commits ``2b3d084`` and ``47372ed`` change its ECO stage's
-  script only where a level has partitions or clock gates on macros, which the partition has not, so a
-  build at ``47372ed`` runs its ECO stage again and is expected to give the same layout; that rebuild was
-  not run.
+- The partition was built at commit ``bc33364``. At ``9d13b09`` its tree stage ran again and gave the same
+  database (``7a40dad0...``), and its ECO stage ran again (it printed the same lines, 18 nets routed again)
+  and gave the same ``5_eco.odb`` (``b3d58a8d...``).
+- ``make -C flow handoff LEVEL=idir`` wrote the top's hand-off views from its final database (GDS, LEF,
+  Liberty at SS, TT and FF, netlist, SPEF, and the SDC of each mode); they were not compared with anything.
 - The top's setup margin at SS is +1.3 ps in sign-off, on an ownership-table release-gate enable, and flat
   hold at SS +3.2 ps on a core credit input: both pass, with little to spare.
 - Release 1.0 (``make signoff`` from a clean checkout, ``signoff run --release`` at each level) was not run.
