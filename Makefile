@@ -58,7 +58,7 @@ place: place-top
 # both levels to GDS: the partition first, then the top on its routed views
 layout:
 	$(FLOW) finish abstract image routed_image LEVEL=idir_bank
-	$(FLOW) finish image routed_image congestion LEVEL=idir
+	$(FLOW) finish image routed_image small_image congestion LEVEL=idir
 
 # hand-off views of both levels, in build/flow/LEVEL/handoff
 views: layout

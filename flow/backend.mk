@@ -51,9 +51,11 @@ $(BUILD)/$(LEVEL).lef $(foreach corner,$(CORNERS),$(BUILD)/$(LEVEL)_$(corner).li
 	  ! grep -E '^\[ERROR' $(LOGS)/7_abstract_$$corner.log || exit 1; \
 	done
 
-# pictures of the routed layout and of the global route's congestion
-.PHONY: routed_image congestion
+# pictures of the routed layout, a small one of it for the README, and of the
+# global route's congestion
+.PHONY: routed_image small_image congestion
 routed_image: $(BUILD)/$(LEVEL)_routed.png
+small_image: $(BUILD)/$(LEVEL)_small.png
 congestion: $(BUILD)/$(LEVEL)_congestion.png
 
 $(HASH)/routed_image: $(BUILD)/final.odb FORCE
@@ -62,6 +64,10 @@ $(HASH)/routed_image: $(BUILD)/final.odb FORCE
 $(BUILD)/$(LEVEL)_routed.png: $(HASH)/routed_image
 	IMAGE_DB=$(BUILD)/final.odb IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit $(CURDIR)/scripts/image.tcl > $(LOGS)/routed_image.log 2>&1
+
+$(BUILD)/$(LEVEL)_small.png: $(HASH)/routed_image
+	IMAGE_DB=$(BUILD)/final.odb IMAGE=$@ IMAGE_WIDTH=480 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit $(CURDIR)/scripts/image.tcl > $(LOGS)/small_image.log 2>&1
 
 $(HASH)/congestion: $(BUILD)/5_1_grt.odb FORCE
 	$(call hash,$< $(CURDIR)/scripts/congestion.tcl $(SETTINGS))

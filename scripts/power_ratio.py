@@ -58,7 +58,7 @@ def main():
     parser.add_argument("-j", dest="cores", type=int, default=2)
     args = parser.parse_args()
 
-    if args.run and Path(args.reports).resolve() != OUT:
+    if args.run and Path(args.reports).resolve() != OUT.resolve():
         raise Failure("--run writes to build/checks/power_ratio and reads from there")
     if args.run:
         OUT.mkdir(parents=True, exist_ok=True)
