@@ -5,9 +5,8 @@ The instruction directory (``idir``) is one hard block per cluster, placed besid
 L2. It holds four copies of the hardened partition ``idir_bank``, one per L2 bank, and a spine with the bank
 arbiter, the ownership table, eight probe-queue macros, the stage of the neighbor's fill bus, the TAP and
 memory BIST. Its ports and their behaviour are specified in the Interface document, and the design behind
-them in the Instruction directory specification. The figures below come from the partition's fourth pass
-(commit ``9c9013d``, signed off, record ``runs/closure_fourth_pass.rst``, reproduced at the commit that the
-README names) and the top routed on its views in the seventh pass (record ``runs/closure_seventh_pass.rst``),
+them in the Instruction directory specification. The figures below come from the build of release 1.0
+(commit ``1aac9d1``, built from a clean checkout by ``make signoff``, record ``runs/release_1_0.rst``),
 unless a figure names another run. The README states which targets are closed.
 
 Placement in the cluster
@@ -137,8 +136,8 @@ sharp edge at its clock pin at SS, 161.3 ps at TT and 127.6 ps at FF (mean arriv
 partition's abstract stage beside its views), and the top's feed reaches the four partition pins early by
 that much. The top's tree stage adds buffers at the clock port, ahead of the top's own tree, until the
 partitions' registers stand no more than 10 ps after the top's at SS, and its ECO stage measures that
-again on the extracted wires and adds more if needed. In the seventh pass the partitions' registers stand
-20.6 ps before the top's at SS and 6.1 ps after them at FF (ECO stage, routed). Flat timing of the die
+again on the extracted wires and adds more if needed. In the release build the partitions' registers stand
+19.6 ps before the top's at SS and 6.8 ps after them at FF (ECO stage, routed). Flat timing of the die
 counts port budgets from the register nearest the die's mean, so a chip-level budget should allow for that
 spread. ``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``,
 and it opens every clock gate.
@@ -272,13 +271,13 @@ point, because a single feed point on the thin M9 overstates the drop.
    * - static IR drop at full load, top
      - 1.53% VDD, 1.36% VSS (limit 2.0%, 14 mV at 0.7 V), worst at ``u_bank1``, the top's sign-off run
    * - static IR drop at full load, partition
-     - 0.227% VDD, 0.210% VSS (limit 0.4%), partition sign-off run
+     - 0.242% VDD, 0.271% VSS (limit 0.4%), partition sign-off run
    * - full-load power at TT
-     - partition 15.67 mW, of which 12.14 mW macros; die 74.09 mW, of which 66.66 mW are the four
-       partitions (each at its own run's 15.67 mW) and the eight register files
+     - partition 15.71 mW, of which 12.13 mW macros; die 73.51 mW, of which 66.85 mW are the four
+       partitions (each at its own run's 15.71 mW) and the eight register files
 
 The drops of the two levels add, so 2.4% at full load gives the required 3% per rail at 1.25 times full-load
-power. Summed so, the die reads 2.191% on VDD and 1.967% on VSS. For IR the macros draw 1.5 mW for each ``fakeram_256x64`` and 0.5 mW for each
+power. Summed so, the die reads 2.214% on VDD and 2.047% on VSS. For IR the macros draw 1.5 mW for each ``fakeram_256x64`` and 0.5 mW for each
 ``fakeregfile_32x46``, 52 mW over the die.
 
 Power per workload
@@ -300,29 +299,30 @@ partitions and the top. The macros' figures are estimates (typical-only views; 0
      - die, total
      - die, standard cells
    * - full
-     - 15.666
-     - 3.529
-     - 11.424
-     - 7.424
-     - 74.087
-     - 21.539
+     - 15.711
+     - 3.580
+     - 10.666
+     - 6.666
+     - 73.512
+     - 20.986
    * - quarter
-     - 13.410
-     - 1.358 (38.5%)
-     - 6.964
-     - 2.964 (39.9%)
-     - 60.604
-     - 8.396 (39.0%)
+     - 13.412
+     - 1.361 (38.0%)
+     - 6.642
+     - 2.642 (39.6%)
+     - 60.288
+     - 8.086 (38.5%)
    * - idle
-     - 12.515
-     - 0.515 (14.6%)
-     - 4.821
-     - 0.821 (11.1%)
-     - 54.881
-     - 2.882 (13.4%)
+     - 12.500
+     - 0.500 (14.0%)
+     - 4.679
+     - 0.679 (10.2%)
+     - 54.681
+     - 2.681 (12.8%)
 
 The limits are 40% at quarter load and 15% in idle for the standard cells of each level and of the die
-(``scripts/power_ratio.py``). The partition's macros draw 12.137, 12.051 and 12.000 mW at the three loads,
+(``scripts/power_ratio.py --run`` in ``make signoff`` on the release build). The partition's macros draw
+12.131, 12.051 and 12.000 mW at the three loads,
 and the top's eight register files 4.0 mW at each.
 
 Layers
@@ -420,8 +420,8 @@ Port timing
 
 The constraints (``constraints/idir.sdc``) count every external delay from the mean clock arrival at the
 block's registers, not from the ``clk`` port, once the clock tree exists. A chip-level budget for these
-ports therefore includes the block's clock insertion delay, 403.7 ps at SS and 230.7 ps at FF at the top's
-registers (mean, final flow report of the seventh pass). Every
+ports therefore includes the block's clock insertion delay, 402.6 ps at SS, 292.3 ps at TT and 230.0 ps at
+FF at the top's registers (mean arrival, written by the top's abstract stage beside its views). Every
 input is driven by a ``BUFx4_ASAP7_75t_R`` and every output loads 4 fF. Minimum delays are 0.
 
 .. list-table::
@@ -494,6 +494,48 @@ derived in the Specification, section Port budgets between the levels:
      - 333 ps
      - 333 ps
 
+What an integrator must not change
+---------------------------------
+
+The sign-off figures of this document hold only for the block as delivered. Each item below, if changed,
+voids the figures named beside it, and the block must be signed off again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - keep
+     - because
+   * - The block as one hard macro: its outline, its pins and the placement and orientation of the four
+       partitions and forty macros.
+     - Port budgets, the partitions' clock balance and the pin orders in ``doc/pin_order/`` are those of
+       this layout. The LEF abstract blocks every layer from M1 to M9, so no chip wire may cross it.
+   * - The bump array of section Bumps over the block, each bump on the M9 straps of its rail.
+     - The top's IR drop (1.53% VDD and 1.37% VSS at full load, estimates) was computed with those feed
+       points; a sparser array or a bump off its straps raises it against the 3% summed limit.
+   * - ``clk`` delivered at the clock port with the port budgets of section Port timing, counted from the
+       block's mean register arrival.
+     - Sign-off met those budgets. The top's Liberty views carry the block's own clock insertion delay
+       inside their arcs, so the chip's tree treats ``clk`` as one sink and adds no latency of its own
+       for the block.
+   * - ``scan_en`` at 0 in function, and at 1 only with ``clk`` at 100 MHz or below.
+     - Mode ``func`` holds ``scan_en`` at 0 by case analysis, and it opens every clock gate. Shift was
+       timed at 10 ns only.
+   * - ``rst_n`` held low for at least four ``clk`` cycles and ``trst_n`` for one ``tck`` cycle, as in
+       section Clocks and resets.
+     - The reset synchronizers and the initialization sweep assume them.
+   * - The one-cycle fill stage between the neighbor's ``fill_out_*`` and this block's ``fill_in_*``, with
+       no extra register or buffer chain added by chip routing beyond the ``fill_*`` budget.
+     - The fill bus has no flow control; its 500 ps budgets on both sides are the whole stage.
+   * - The netlist: no cell swapped, resized or given another threshold voltage, and no buffer added
+       inside the block.
+     - Hold margins are a few ps at some corners (the top's +4.2 ps at FF), the scan chains are traced on
+       this netlist, and the power ratios and SLVT share were measured on it.
+   * - The macros' views.
+     - ``fakeram_256x64`` and ``fakeregfile_32x46`` have typical-only views, so every timing, power and
+       IR figure through them is an estimate. A real memory compiler's views need a new sign-off of both
+       levels.
+
 Hand-off views
 --------------
 
@@ -549,17 +591,17 @@ Results
      - top
      - run record
    * - sign-off
-     - SIGNOFF PASS, 28 checks
-     - SIGNOFF PASS, 29 checks
-     - ``runs/closure_fourth_pass.rst``, ``runs/closure_seventh_pass.rst``
+     - SIGNOFF PASS, 29 checks (``--release``)
+     - SIGNOFF PASS, 30 checks (``--release``)
+     - ``runs/release_1_0.rst``
    * - setup and hold slack, ``func`` and ``shift``, SS, TT and FF
      - setup +7.1 ps; hold +15.7, +11.1 and +8.0 ps at SS, TT and FF (estimates, typical-only SRAM views)
-     - setup +1.3 ps; hold +11.8, +9.2 and +6.8 ps at SS, TT and FF (estimates, typical-only register file
+     - setup +0.7 ps; hold +10.2, +8.2 and +4.2 ps at SS, TT and FF (estimates, typical-only register file
        views)
      - both levels' whole sign-off runs
    * - mean clock arrival at the registers
      - 221.5, 161.3 and 127.6 ps after a sharp edge at the clock pin at SS, TT and FF (abstract stage)
-     - 403.7 ps at SS, 230.7 ps at FF (final flow report)
+     - 402.6, 292.3 and 230.0 ps at SS, TT and FF (abstract stage)
      - both levels' runs
    * - routing markers, antennas
      - 0 and 0
@@ -571,7 +613,7 @@ Results
      - both levels' whole sign-off runs
    * - standard-cell power at TT, full, quarter and idle load
      - 3.580, 1.361 and 0.500 mW (38.0% and 14.0%)
-     - 6.662, 2.638 and 0.675 mW (39.6% and 10.1%); die 20.982, 8.082 and 2.677 mW (38.5% and 12.8%)
+     - 6.666, 2.642 and 0.679 mW (39.6% and 10.2%); die 20.986, 8.086 and 2.681 mW (38.5% and 12.8%)
      - ``signoff run --only power -D load=...`` on each level, ``scripts/power_ratio.py``
    * - DRC and LVS
      - pass, no marker of the kit's rules; LVS traces metal and vias to the cells' pins

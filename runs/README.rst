@@ -301,10 +301,22 @@ the flow in ``flow/``. Overflow is that of global routing and DRC that of the de
      - 0; sign-off's DRC and LVS pass
      - 17,748 cells, 2,679.4 um2; 285 hold buffers at the tree
      - `closure_seventh_pass.rst`_
+   * - release 1.0: both levels from a clean checkout by ``make signoff`` (commits ``89c2636`` and
+       ``1aac9d1``)
+     - both
+     - GDS; ``signoff run --release`` passes at both levels (29 and 30 checks); flat timing passes
+     - partition +7.1 ps, top +0.7 ps at SS in sign-off
+     - 0
+     - partition +8.0 ps, top +4.2 ps (FF), +8.2 ps (TT), +10.2 ps (SS) in sign-off
+     - 0
+     - 0; sign-off's DRC and LVS pass
+     - partition the same as its fourth pass; top 17,745 cells, 2,679.1 um2
+     - `release_1_0.rst`_
 
 .. _closure_fifth_pass.rst: closure_fifth_pass.rst
 .. _closure_sixth_pass.rst: closure_sixth_pass.rst
 .. _closure_seventh_pass.rst: closure_seventh_pass.rst
+.. _release_1_0.rst: release_1_0.rst
 .. _partition_floorplan.rst: partition_floorplan.rst
 .. _closure_fourth_pass.rst: closure_fourth_pass.rst
 .. _partition_third_pass.rst: partition_third_pass.rst
@@ -323,8 +335,9 @@ the flow in ``flow/``. Overflow is that of global routing and DRC that of the de
 Layout pictures: ``idir_placed.png`` (placement, depth 24), ``idir_bank_placed.png`` and
 ``idir_bank_routed.png`` (the partition's fourth pass, placed and routed, the same layout as its build at
 ``e2a4b28``), ``ir_idir_bank_VDD.png`` and
-``ir_idir_bank_VSS.png`` (its static IR drop at full load), ``idir_routed.png`` (the top at ``47372ed`` after its
-ECO stage), ``ir_idir_VDD.png`` and ``ir_idir_VSS.png`` (its static IR drop at full load) and
+``ir_idir_bank_VSS.png`` (its static IR drop at full load), ``idir_routed.png`` and ``idir_small.png`` (the top of
+release 1.0 after its ECO stage), ``ir_idir_VDD.png`` and ``ir_idir_VSS.png`` (its static IR drop at full
+load, from the release's sign-off run) and
 ``idir_congestion.png`` (its global-route usage). The top's outline in the two depth-24 placement
 rows was first given as 394.308 x 206.820 um. The floorplan rule on the depth-24 partition (158.652 x
 99.900 um) gives 398.412 x 207.900 um, a spine of 81.108 um and a channel of 8.100 um, as the floorplan log

@@ -8,17 +8,24 @@ four hardened partitions (`idir_bank`, one per L2 bank, 256 sets by 8 ways in ei
 macros) and a top (`idir`) with the bank arbiter, the ownership table, eight probe queues in
 `fakeregfile_32x46` macros, the neighbor's fill-bus stage, the TAP and memory BIST.
 
-![whole die after detailed routing and the ECO stage](runs/idir_routed.png)
+![whole die after detailed routing and the ECO stage](runs/idir_small.png)
 
-Both levels are routed to GDS and built by the committed flow. The partition (`idir_bank`) gives
-SIGNOFF PASS with 28 checks in its whole sign-off run, with hold of at least +8.0 ps at every corner; its
-build at commit `bc33364` is the same layout as its fourth pass ([record](runs/closure_fourth_pass.rst)).
-The top (`idir`), routed on that partition's views and finished by its scripted ECO stage at commit
-`47372ed`, gives SIGNOFF PASS with 29 checks in its whole run, with setup +1.3 ps at SS and hold of at
-least +6.8 ps at every corner ([record](runs/closure_seventh_pass.rst)). Flat timing of the die passes in
-every mode and corner, and the power ratios, IR, SLVT, channel, idle, scan and four-state targets are met on the same netlists.
-Every target of the table below is closed. The release (1.0) is not yet declared: it needs `make signoff`
-from a clean checkout and `signoff run --release` at each level.
+Release 1.0 is commit `1aac9d1`. In a clean checkout at `89c2636`, `make signoff` built both levels to
+GDS from an empty build folder and ran both whole sign-off runs and the project's checks. Everything passed
+except the power-ratio script, which failed on its own path test because `build/` was a link. Commit
+`1aac9d1` mends the test, and `make signoff` at that commit ran again on the same build folder, rebuilt
+only the pictures (no flow stage's inputs had changed) and passed. `signoff run --release` then gave
+SIGNOFF PASS at both levels, with 29 checks for the partition (`idir_bank`) and 30 for the top (`idir`)
+([record](runs/release_1_0.rst)). The figures below are those of that build unless a row says otherwise.
+The partition came out bit for bit the same as its build of record ([fourth pass](runs/closure_fourth_pass.rst)).
+The top's layout differs slightly from the one in the [seventh pass](runs/closure_seventh_pass.rst),
+because from the same clock tree the tree stage's mirroring step mirrored one cell fewer in a checkout
+at another path. Its setup at SS is +0.7 ps and its hold at least +4.2 ps, and flat timing of the die passes
+in every mode and corner.
+
+Every target below is met but one of the project's own: the top keeps 4.2 ps of hold at FF, below the 5 ps
+margin that the project keeps at each level for flat timing (the seventh pass kept 6.8 ps). It is listed in
+`signoff/pending` and open in release 1.0.
 
 The RTL was frozen at commit `8cc3dcb`. One change followed, for a reason from the power report: commit
 `7624a05` gates the probe-queue register files' clocks by their enables, because their sixteen 25 fF
@@ -31,17 +38,17 @@ changes need a reason from a report, a review or a failing test.
 |---|---|---|---|---|
 | lookup, request port to probe, uncontended | at most 7 cycles | 6 | bench `+test=latency` | closed |
 | request interval per bank, full load | at most 2.0 cycles | 2.000 | bench `+test=workload` | closed |
-| setup and hold, func and shift, SS, TT and FF, extracted | no negative slack | partition setup +7.1 ps, hold +8.0 ps; top setup +1.3 ps, hold +6.8 ps (estimates, typical-only SRAM views) | both levels' whole sign-off runs (partition at `bc33364`, top at `47372ed`) | closed |
-| hold margin kept for flat timing | 5 ps at every corner | partition +15.7, +11.1 and +8.0 ps at SS, TT and FF; top +11.8, +9.2 and +6.8 ps | both levels' whole sign-off runs (partition at `bc33364`, top at `47372ed`) | closed |
-| flat timing of the die, every mode and corner | no negative slack | setup +1.3 ps at SS in `func`; hold +3.2, +8.5 and +7.1 ps at SS, TT and FF in `func`; `shift` passes | `scripts/flat_timing.sh` on both levels' sign-off parasitics at `47372ed` | closed |
+| setup and hold, func and shift, SS, TT and FF, extracted | no negative slack | partition setup +7.1 ps, hold +8.0 ps; top setup +0.7 ps, hold +4.2 ps (estimates, typical-only SRAM views) | `signoff run --release` at both levels on the release build | closed |
+| hold margin kept for flat timing (project's own) | 5 ps at every corner | partition +15.7, +11.1 and +8.0 ps at SS, TT and FF; top +10.2, +8.2 and +4.2 ps | `signoff run --release` at both levels on the release build | open at the top's FF corner (0.8 ps short; seventh pass +6.8 ps) |
+| flat timing of the die, every mode and corner | no negative slack | setup +0.7 ps at SS in `func`; hold +6.9, +8.2 and +4.2 ps at SS, TT and FF in `func`; `shift` passes | `scripts/flat_timing.sh` in `make signoff` on the release build | closed |
 | partition die | at most 16,000 um2 | 15,828 um2 (158.436 x 99.900 um) | partition sign-off, goals | closed |
 | top die | at most 84,500 um2 | 82,785 um2 (398.196 x 207.900 um) | top sign-off, goals | closed |
 | planned cells, partition | about 14,500 (ceiling 29,000) | 14,291 synthesized, 15,728 routed | partition sign-off, size | closed |
-| planned cells, top's own | about 13,000 (ceiling 26,000) | 11,862 synthesized, 17,748 routed | top sign-off, size | closed |
-| SLVT share | at most 32% of cells | partition 9.8%, top 7.3% | `scripts/slvt_share.py` on both final databases | closed |
+| planned cells, top's own | about 13,000 (ceiling 26,000) | 11,862 synthesized, 17,745 routed | top sign-off, size | closed |
+| SLVT share | at most 32% of cells | partition 9.8%, top 7.2% | `scripts/slvt_share.py` on both final databases | closed |
 | channels between partitions | at most 10 um | 8.10 um | `scripts/channel_widths.tcl` on the final top | closed |
-| standard-cell power, idle and quarter against full | at most 15% and 40% at each level and for the die | partition 14.0% and 38.0%, top 10.1% and 39.6% (6.662, 2.638 and 0.675 mW at full, quarter and idle load), die 12.8% and 38.5% (20.982 mW at full load) | `--only power` per load at both levels, `scripts/power_ratio.py` | closed |
-| static IR drop at 1.25 times full load, summed over the levels | at most 3% per rail | 2.214% VDD, 2.047% VSS (top 1.528% and 1.366%, partition 0.242% and 0.271%, at full load) | both sign-off runs, `scripts/summed_ir.py` | closed |
+| standard-cell power, idle and quarter against full | at most 15% and 40% at each level and for the die | partition 14.0% and 38.0%, top 10.2% and 39.6% (6.666, 2.642 and 0.679 mW at full, quarter and idle load), die 12.8% and 38.5% (20.986 mW at full load) | `scripts/power_ratio.py --run` (`--only power` per load at both levels) in `make signoff` on the release build | closed |
+| static IR drop at 1.25 times full load, summed over the levels | at most 3% per rail | 2.214% VDD, 2.047% VSS (top 1.528% and 1.366%, partition 0.242% and 0.271%, at full load) | both sign-off runs and `scripts/summed_ir.py` on the release build | closed |
 | memory BIST in the final netlist | passes on every macro | all 40 macros pass (gatesim `+test=bist` on the top's final netlist with the partitions') | top sign-off, gatesim | closed |
 | four-state run, no unknown control output after reset | none | 0 on the final netlists of both levels | `scripts/four_state.py --netlist` | closed |
 | idle check | no macro enable high or toggling in the idle window | 0 of 48 on the final netlists | `scripts/idle_check.py --netlist` | closed |
@@ -50,7 +57,7 @@ changes need a reason from a report, a review or a failing test.
 | mutants caught | 85% of all, 70% of control | top 26 of 30 and 19 of 20, partition 29 of 30 and 20 of 20 | `--only mutants` | closed |
 
 Figures that rest on the typical-only SRAM views (timing through the macros, power and IR) are estimates.
-`signoff/pending` lists what is still open; it is empty.
+`signoff/pending` lists what is still open: the top's hold margin at FF.
 
 ## Using it
 
