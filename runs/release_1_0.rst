@@ -57,7 +57,10 @@ From the second clone at ``1aac9d1``, whose ``build/`` links to the same build f
    signoff run signoff/idir.toml --release -j 7         SIGNOFF PASS idir: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Both also passed at ``89c2636`` on the same build (29 and 30 checks). ``record`` compares each level's
-main figures with ``runs/signoff.csv`` and passed at both levels.
+main figures with ``runs/signoff.csv`` and passed at both levels. The top's row was then recorded from the
+release build by ``signoff run signoff/idir.toml --record -j 7`` at ``1aac9d1`` (SIGNOFF PASS, 29 checks),
+and its setup, hold, cell area, power and wire length moved as the table below shows. The partition's row
+is unchanged.
 
 Reproduction
 ------------

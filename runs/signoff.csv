@@ -3,19 +3,19 @@ idir,bench_lookup_cycles,6
 idir,bench_request_interval_cycles,2
 idir,bench_window_end_ns,5933.08
 idir,bench_window_start_ns,5043.48
-idir,cell_area_um2,2679.37
+idir,cell_area_um2,2679.12
 idir,core_area_um2,81480.4
 idir,die_area_um2,82784.9
 idir,excepted_endpoints,180
 idir,exceptions,9
-idir,hold_slack_ns,0.006767
+idir,hold_slack_ns,0.004208
 idir,max_delays_ns,11.111
 idir,period_ns,1.111
-idir,power_mw,73.5075
-idir,setup_slack_ns,0.001287
+idir,power_mw,73.5117
+idir,setup_slack_ns,0.000739
 idir,synth_cells,11862
 idir,timed_endpoints,14910
-idir,wire_length_um,350133
+idir,wire_length_um,350059
 idir_bank,bench_lookup_cycles,6
 idir_bank,bench_request_interval_cycles,2
 idir_bank,bench_window_end_ns,5933.08
