@@ -45,9 +45,17 @@ if {$mode eq "shift"} {
   }
 }
 
+# Budgets count from the top level's own registers, the only ones that the
+# top's sign-off sees. Flat timing of the die defines port_reference to pick
+# its reference from the same registers.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
-set outside_tck [at_mean_arrival tck]
+if {[info procs ::port_reference] ne ""} {
+  set outside [::port_reference clk]
+  set outside_tck [::port_reference tck]
+} else {
+  set outside [at_mean_arrival clk]
+  set outside_tck [at_mean_arrival tck]
+}
 
 # bank ports, south
 set bank_inputs [get_ports {bank_req_valid* bank_req_op* bank_req_core* bank_req_struct* bank_req_addr* bank_req_id* bank_grant_ready*}]

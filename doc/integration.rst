@@ -418,8 +418,9 @@ Interface document, section TAP and memory BIST.
 Port timing
 -----------
 
-The constraints (``constraints/idir.sdc``) count every external delay from the mean clock arrival at the
-block's registers, not from the ``clk`` port, once the clock tree exists. A chip-level budget for these
+The constraints (``constraints/idir.sdc``) count every external delay from the register nearest the mean
+clock arrival at the top level's own registers (the partitions and register files left out), not from the
+``clk`` port, once the clock tree exists. A chip-level budget for these
 ports therefore includes the block's clock insertion delay, 402.6 ps at SS, 292.3 ps at TT and 230.0 ps at
 FF at the top's registers (mean arrival, written by the top's abstract stage beside its views). Every
 input is driven by a ``BUFx4_ASAP7_75t_R`` and every output loads 4 fF. Minimum delays are 0.

@@ -65,6 +65,12 @@ define openroad_stage
 	@! grep -E '^\[ERROR' $(LOGS)/$(2).log
 endef
 
+# mirroring in a session of its own: database in, database out
+define mirror_stage
+	MIRROR_IN=$(BUILD)/$(1).odb MIRROR_OUT=$(BUILD)/$(2).odb $(OPENROAD) -log $(LOGS)/$(2)_mirror.log $(CURDIR)/scripts/mirror.tcl > $(LOGS)/$(2)_mirror.out 2>&1 || { tail -n 5 $(LOGS)/$(2)_mirror.out; exit 1; }
+	@! grep -E '^\[ERROR' $(LOGS)/$(2)_mirror.log
+endef
+
 .PHONY: all views synth floorplan pdn scan global_place place placed_views image check clean FORCE
 all: place
 
@@ -95,7 +101,8 @@ $(BUILD)/1_synth.v: $(HASH)/synth
 	$(ORFS) vars > /dev/null
 	$(ORFS) $(ORFS_RESULTS)/1_2_yosys.v > $(LOGS)/1_synth.log 2>&1 || { tail -n 30 $(LOGS)/1_synth.log; exit 1; }
 	cp $(ORFS_WORK)/reports/asap7/$(LEVEL)/base/synth_stat.txt $(BUILD)/1_synth_stat.txt
-	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	# source attributes name the checkout's path, so they are left out
+	grep -v '^ *(\* src = "[^"]*" \*)$$' $(ORFS_RESULTS)/1_2_yosys.v > $@
 
 # floorplan
 $(HASH)/floorplan: $(BUILD)/1_synth.v $(BLOCK_VIEWS) FORCE
@@ -129,10 +136,11 @@ $(BUILD)/3_2_scan_stitched.odb: $(HASH)/global_place
 
 # repair and detailed placement
 $(HASH)/place: $(BUILD)/3_2_scan_stitched.odb FORCE
-	$(call hash,$< $(CURDIR)/scripts/detail_place.tcl $(CURDIR)/scripts/report.tcl $(COMMON))
+	$(call hash,$< $(CURDIR)/scripts/detail_place.tcl $(CURDIR)/scripts/report.tcl $(CURDIR)/scripts/mirror.tcl $(COMMON))
 
 $(BUILD)/3_3_place.odb: $(HASH)/place
 	$(call openroad_stage,detail_place,3_3_detail_place)
+	$(call mirror_stage,3_3_repaired,3_3_place)
 
 # abstract and timing views of the placed layout, one session a corner
 $(HASH)/placed_views: $(BUILD)/3_3_place.odb FORCE

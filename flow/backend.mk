@@ -12,10 +12,11 @@ endif
 
 # clock tree and timing repair
 $(HASH)/cts: $(BUILD)/3_3_place.odb FORCE
-	$(call hash,$< $(CURDIR)/scripts/cts.tcl $(CURDIR)/scripts/source_latency.tcl $(COMMON))
+	$(call hash,$< $(CURDIR)/scripts/cts.tcl $(CURDIR)/scripts/source_latency.tcl $(CURDIR)/scripts/mirror.tcl $(COMMON))
 
 $(BUILD)/4_cts.odb: $(HASH)/cts
 	$(call openroad_stage,cts,4_cts)
+	$(call mirror_stage,4_2_repaired,4_cts)
 
 # global and detailed routing
 $(HASH)/route: $(BUILD)/4_cts.odb FORCE
@@ -28,8 +29,19 @@ $(BUILD)/5_route.odb $(BUILD)/5_route.spef &: $(HASH)/route
 $(HASH)/eco: $(BUILD)/5_route.odb $(BUILD)/5_route.spef FORCE
 	$(call hash,$(filter-out FORCE,$^) $(CURDIR)/scripts/eco.tcl $(CURDIR)/scripts/source_latency.tcl $(COMMON))
 
+# Each round judges the extraction of the one before and repairs while a
+# margin is short; the last one only judges.
 $(BUILD)/5_eco.odb: $(HASH)/eco
-	$(call openroad_stage,eco,5_eco)
+	@rm -f $(BUILD)/5_eco.odb $(BUILD)/5_eco_*
+	@for round in 1 2 3 4; do \
+	  $(MAKE) --no-print-directory eco_round ECO_ROUND=$$round || exit 1; \
+	  grep -qx done $(BUILD)/5_eco_$$round.status && break; \
+	done
+	@test -f $@
+
+.PHONY: eco_round
+eco_round:
+	$(call openroad_stage,eco,5_eco_$(ECO_ROUND))
 
 # fill, netlist, GDS and extraction
 $(HASH)/finish: $(BUILD)/5_eco.odb $(BLOCK_GDS) FORCE

@@ -37,6 +37,49 @@ if {$::env(FLAT_TOP_SPEF) ne ""} {
   report_parasitic_annotation
 }
 
+# port reference
+# The top's sign-off reads the partitions and register files as macros, so its
+# port budgets count from the register nearest the mean of the top level's
+# own registers. Over the whole die, at_mean_arrival would take the partitions'
+# registers into the mean too.
+proc ::port_reference {clock} {
+  set macros {idir_bank fakeregfile_32x46 fakeram_256x64}
+  lassign [::clock_arrival::measure $clock] name pins means
+  set top {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies $macros] $name] {
+    if {![string match u_bank*/* [get_full_name $pin]]} {
+      dict set top $pin $corners
+    }
+  }
+  set sums {}
+  dict for {pin corners} $top {
+    dict for {corner time} $corners {
+      set sum [expr {[dict exists $sums $corner] ? [dict get $sums $corner] : 0.0}]
+      dict set sums $corner [expr {$sum + $time}]
+    }
+  }
+  set ranked {}
+  dict for {pin corners} $top {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} {
+      continue
+    }
+    set offset 0.0
+    dict for {corner time} [dict get $rising $name] {
+      set mean [expr {[dict get $sums $corner] / [dict size $top]}]
+      set offset [expr {max($offset, abs($time - $mean))}]
+    }
+    lappend ranked [list $offset [get_full_name $pin] $pin]
+  }
+  if {![llength $ranked]} {
+    error "port_reference: $name reaches no register of the top level"
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] offset label pin
+  puts [format "FLAT reference %s %s, %.1f ps off the top level's mean of %d registers" $name $label \
+    [expr {$offset * 1e12}] [dict size $top]]
+  return [list -clock $name -reference_pin $pin]
+}
+
 # The SDC measures port budgets from the built tree only when told so.
 set ::clock_tree_built 1
 source $::env(FLAT_SDC)

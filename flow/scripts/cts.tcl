@@ -386,9 +386,8 @@ detailed_placement
 estimate_parasitics -placement
 balance_port_registers $block [expr {$level eq "idir"}]
 detailed_placement
-optimize_mirroring
 check_placement -verbose
-write_db $build/4_cts.odb
+write_db $build/4_2_repaired.odb
 
 # reports
 estimate_parasitics -placement

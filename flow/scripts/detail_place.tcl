@@ -21,9 +21,8 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
 detailed_placement
-optimize_mirroring
 check_placement -verbose
-write_db $build/3_3_place.odb
+write_db $build/3_3_repaired.odb
 
 # reports
 estimate_parasitics -placement

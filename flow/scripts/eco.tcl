@@ -28,7 +28,28 @@ foreach {corner variable} {slow WC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES typical
   }
 }
 
-read_db $build/5_route.odb
+# rounds
+# Each round reads the last routed database with its own extraction, repairs
+# what falls short, routes again and extracts. The next round judges that
+# extraction, so that the margins hold on the figures that sign-off reads
+# rather than on the wires before the reroute (the release 1.0 top was
+# repaired to 5.0 ps of hold at FF and read +4.2 ps once routed). The last
+# round only judges.
+set round $::env(ECO_ROUND)
+set last_round 4
+set input [expr {$round == 1 ? "$build/5_route" : "$build/5_eco_[expr {$round - 1}]"}]
+set output $build/5_eco_$round
+proc end_round {status} {
+  if {$status eq "done"} {
+    file copy -force $::input.odb $::build/5_eco.odb
+  }
+  set file [open $::output.status w]
+  puts $file $status
+  close $file
+  exit
+}
+
+read_db $input.odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 set_propagated_clock [all_clocks]
@@ -46,7 +67,7 @@ proc func_setup_slack {} {
 
 # parasitics extracted at the end of routing, one read for each corner
 foreach corner $eco_corners {
-  read_spef -corner $corner $build/5_route.spef
+  read_spef -corner $corner $input.spef
 }
 
 # partitions' clock-to-output paths at the early side
@@ -104,7 +125,17 @@ if {[info procs ::flow_port_budgets] ne ""} {
 }
 set setup_slack [func_setup_slack]
 set hold_slack [worst_slack -min]
-puts "eco: routed, setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps"
+puts "eco: round $round, routed, setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps"
+foreach corner $eco_corners {
+  set worst ""
+  foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  puts "eco: round $round, $corner hold $worst ps"
+}
 
 # source latency on the routed layout
 # The tree stage holds the top's registers to the partitions' on estimated
@@ -315,8 +346,12 @@ puts "eco: $slow_gates clock gates with macro clock pins over $clock_slew_limit 
 # it is started only below the margins, and leaves them behind it.
 if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin && $tie_loads <= 1 && !$slow_clocks
     && !$slow_gates && $source_lead <= 10} {
-  file copy -force $build/5_route.odb $build/5_eco.odb
-  exit
+  puts "eco: round $round, margins met"
+  end_round done
+}
+if {$round == $last_round} {
+  puts "eco: round $round, margins still missed after [expr {$round - 1}] repairs"
+  end_round done
 }
 
 # pins and places of every net before the repair
@@ -499,8 +534,8 @@ puts "eco: $rerouted nets to route again"
 # A repair that changed nothing needs no route (repair_timing can report a
 # slack that it reached without an edit).
 if {$rerouted == 0} {
-  file copy -force $build/5_route.odb $build/5_eco.odb
-  exit
+  puts "eco: round $round, the repair changed no net"
+  end_round done
 }
 global_route -end_incremental -congestion_report_file $build/5_eco_congestion.rpt
 
@@ -512,7 +547,7 @@ global_route -end_incremental -congestion_report_file $build/5_eco_congestion.rp
 # is logged with the handled error marked as retried.
 set attempts 0
 while 1 {
-  set route_log $build/logs/5_eco_route_$attempts.log
+  set route_log $build/logs/5_eco_${round}_route_$attempts.log
   utl::redirectFileBegin $route_log
   set failed [catch {detailed_route -output_drc $build/5_eco_drc.rpt -output_maze $build/5_eco_maze.log \
                        -droute_end_iter 20 -verbose 1} message]
@@ -541,4 +576,11 @@ while 1 {
 if {![design_is_routed]} {
   error "eco: unrouted nets remain"
 }
-write_db $build/5_eco.odb
+write_db $output.odb
+
+# extraction for the next round, after the database is written because it
+# drops the router's patches
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $output.spef
+end_round routed
