@@ -569,8 +569,8 @@ rest. On bank port paths the die's 444 ps come out of the top's share.
 The die's own port budgets (``bank_*``, ``core_*``, ``fill_*``, scan and TAP) count from the register nearest
 the mean clock arrival of the top level's own registers, with the partitions and the register files left
 out. The top's sign-off sees only those registers, and flat timing of the die takes its reference from the
-same set, so both read one budget. The clock tree holds the top's registers within 10 ps of the partitions'
-mean at SS, so the two means differ by less than the half buffer that the balance allows.
+same set, so both read one budget. The tree and ECO stages add source buffers until the partitions'
+registers stand no more than 10 ps after the top's at SS.
 
 Requests enter on the south edge at the spine and reach a north partition's request pins 112 to 142 um
 up the spine, up to about 220 um of wire with the crossing. Probe messages and releases run between the

@@ -36,6 +36,12 @@ module idir (clk, rst_n, bank_req_valid, bank_req_ready, bank_req_op, bank_req_c
   output [39:0] scan_out;
 
   wire [3:0] bank_q;
+  wire credit_qn;
+  wire tms_qn;
+
+  // one register on each clock at the top, for the port budgets' reference
+  DFFHQNx1_ASAP7_75t_R credit_register (.CLK(clk), .D(credit_qn), .QN(credit_qn));
+  DFFHQNx1_ASAP7_75t_R tms_register (.CLK(tck), .D(tms_qn), .QN(tms_qn));
 
   idir_bank u_bank0 (.clk(clk), .d(bank_req_valid[0]), .q(bank_q[0]));
   idir_bank u_bank1 (.clk(clk), .d(bank_req_valid[1]), .q(bank_q[1]));
