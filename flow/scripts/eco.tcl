@@ -37,19 +37,19 @@ foreach {corner variable} {slow WC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES typical
 # round only judges.
 set round $::env(ECO_ROUND)
 set last_round 4
-set input [expr {$round == 1 ? "$build/5_route" : "$build/5_eco_[expr {$round - 1}]"}]
-set output $build/5_eco_$round
+set round_in [expr {$round == 1 ? "$build/5_route" : "$build/5_eco_[expr {$round - 1}]"}]
+set round_out $build/5_eco_$round
 proc end_round {status} {
   if {$status eq "done"} {
-    file copy -force $::input.odb $::build/5_eco.odb
+    file copy -force $::round_in.odb $::build/5_eco.odb
   }
-  set file [open $::output.status w]
+  set file [open $::round_out.status w]
   puts $file $status
   close $file
   exit
 }
 
-read_db $input.odb
+read_db $round_in.odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 set_propagated_clock [all_clocks]
@@ -67,7 +67,7 @@ proc func_setup_slack {} {
 
 # parasitics extracted at the end of routing, one read for each corner
 foreach corner $eco_corners {
-  read_spef -corner $corner $input.spef
+  read_spef -corner $corner $round_in.spef
 }
 
 # partitions' clock-to-output paths at the early side
@@ -134,7 +134,7 @@ foreach corner $eco_corners {
       set worst $slack
     }
   }
-  puts "eco: round $round, $corner hold $worst ps"
+  puts [format "eco: round %d, %s hold %.1f ps" $round $corner $worst]
 }
 
 # source latency on the routed layout
@@ -576,11 +576,11 @@ while 1 {
 if {![design_is_routed]} {
   error "eco: unrouted nets remain"
 }
-write_db $output.odb
+write_db $round_out.odb
 
 # extraction for the next round, after the database is written because it
 # drops the router's patches
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $output.spef
+write_spef $round_out.spef
 end_round routed
