@@ -20,14 +20,14 @@ $(BUILD)/4_cts.odb: $(HASH)/cts
 
 # global and detailed routing
 $(HASH)/route: $(BUILD)/4_cts.odb FORCE
-	$(call hash,$< $(CURDIR)/scripts/route.tcl $(COMMON))
+	$(call hash,$< $(CURDIR)/scripts/route.tcl $(CURDIR)/scripts/pin_access.tcl $(COMMON))
 
 $(BUILD)/5_route.odb $(BUILD)/5_route.spef &: $(HASH)/route
 	$(call openroad_stage,route,5_route)
 
 # last timing repair on the routed database
 $(HASH)/eco: $(BUILD)/5_route.odb $(BUILD)/5_route.spef FORCE
-	$(call hash,$(filter-out FORCE,$^) $(CURDIR)/scripts/eco.tcl $(CURDIR)/scripts/source_latency.tcl $(COMMON))
+	$(call hash,$(filter-out FORCE,$^) $(CURDIR)/scripts/eco.tcl $(CURDIR)/scripts/source_latency.tcl $(CURDIR)/scripts/pin_access.tcl $(COMMON))
 
 # Each round judges the extraction of the one before and repairs while a
 # margin is short; the last one only judges.

@@ -52,6 +52,7 @@ proc end_round {status} {
 read_db $round_in.odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] pin_access.tcl]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 
@@ -576,6 +577,7 @@ while 1 {
 if {![design_is_routed]} {
   error "eco: unrouted nets remain"
 }
+renumber_pin_access
 write_db $round_out.odb
 
 # extraction for the next round, after the database is written because it

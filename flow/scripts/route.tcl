@@ -19,6 +19,7 @@ foreach {corner variable} {slow WC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES} {
 read_db $build/4_cts.odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] pin_access.tcl]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 
@@ -69,6 +70,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_timing.rpt
 check_placement -verbose
+renumber_pin_access
 write_guides $build/5_1_route.guide
 write_db $build/5_1_grt.odb
 
@@ -106,6 +108,7 @@ if {[check_antennas -report_file $build/5_2_antennas.rpt] > 0} {
 if {![design_is_routed]} {
   error "route: unrouted nets remain"
 }
+renumber_pin_access
 write_db $build/5_route.odb
 report_design_area
 
