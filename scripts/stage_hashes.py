@@ -3,6 +3,8 @@
 
 Usage: stage_hashes.py BUILD [BUILD ...]   (each BUILD is a checkout's build/ folder)
 Exits 1 when a stage's results differ between the folders or one is missing.
+A SPEF is hashed without its *DATE line and a GDS without the dates of its
+BGNLIB and BGNSTR records, since both tools write the time of writing there.
 """
 import hashlib
 import sys
@@ -12,17 +14,33 @@ STAGES = [
     "1_synth.v", "2_1_floorplan.odb", "2_2_pdn.odb", "2_3_scan.odb", "3_1_global.odb",
     "3_2_scan_stitched.odb", "3_3_repaired.odb", "3_3_place.odb", "4_1_tree.odb", "4_2_repaired.odb", "4_cts.odb", "5_1_grt.odb",
     "5_route.odb", "5_route.spef", "5_eco.odb", "final.odb", "final.v", "final.spef", "final.gds",
+    "LEVEL.lef", "LEVEL_slow.lib", "LEVEL_fast.lib", "LEVEL_typical.lib",
+    "LEVEL_slow.latency", "LEVEL_fast.latency", "LEVEL_typical.latency",
 ]
+GDS_DATED = (0x0102, 0x0502)
+
+
+def undated(path, data):
+    if path.suffix == ".spef":
+        return b"".join(line for line in data.splitlines(True) if not line.startswith(b"*DATE"))
+    if path.suffix == ".gds":
+        out = bytearray(data)
+        offset = 0
+        while offset + 4 <= len(out):
+            length = int.from_bytes(out[offset:offset + 2], "big")
+            if length < 4:
+                break
+            if int.from_bytes(out[offset + 2:offset + 4], "big") in GDS_DATED:
+                out[offset + 4:offset + length] = bytes(length - 4)
+            offset += length
+        return bytes(out)
+    return data
 
 
 def digest(path):
     if not path.is_file():
         return None
-    sha = hashlib.sha256()
-    with path.open("rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            sha.update(block)
-    return sha.hexdigest()[:8]
+    return hashlib.sha256(undated(path, path.read_bytes())).hexdigest()[:8]
 
 
 def main(builds):
@@ -32,12 +50,13 @@ def main(builds):
     differ = 0
     for level in ("idir_bank", "idir"):
         for stage in STAGES:
-            found = [digest(Path(build) / "flow" / level / stage) for build in builds]
+            name = stage.replace("LEVEL", level)
+            found = [digest(Path(build) / "flow" / level / name) for build in builds]
             if all(value is None for value in found):
                 continue
             same = None not in found and len(set(found)) == 1
             differ += not same
-            rows.append([level, stage] + [value or "missing" for value in found]
+            rows.append([level, name] + [value or "missing" for value in found]
                         + ["same" if same else "DIFFERS"])
     header = ["level", "result"] + [f"build {index + 1}" for index in range(len(builds))] + [""]
     widths = [max(len(str(row[column])) for row in rows + [header]) for column in range(len(header))]
