@@ -312,11 +312,25 @@ the flow in ``flow/``. Overflow is that of global routing and DRC that of the de
      - 0; sign-off's DRC and LVS pass
      - partition the same as its fourth pass; top 17,745 cells, 2,679.1 um2
      - `release_1_0.rst`_
+   * - toward release 1.0.1: mirroring in a session of its own, ECO rounds on their own extraction, the die's
+       port reference at the top level's registers, pin access rebuilt before each routed database (commits
+       ``7a1f3b2`` to ``f862dd9``), from two and three checkouts
+     - both
+     - partition GDS, ``signoff run --release`` passes (29 checks); top through the tree stage, its route and
+       ECO not finished
+     - partition +7.1 ps at SS in sign-off
+     - 0
+     - partition +8.0 ps (FF), +11.1 ps (TT), +15.7 ps (SS) in sign-off
+     - 0
+     - 0; sign-off's DRC and LVS pass on the partition
+     - partition the same figures as release 1.0
+     - `release_1_0_1.rst`_
 
 .. _closure_fifth_pass.rst: closure_fifth_pass.rst
 .. _closure_sixth_pass.rst: closure_sixth_pass.rst
 .. _closure_seventh_pass.rst: closure_seventh_pass.rst
 .. _release_1_0.rst: release_1_0.rst
+.. _release_1_0_1.rst: release_1_0_1.rst
 .. _partition_floorplan.rst: partition_floorplan.rst
 .. _closure_fourth_pass.rst: closure_fourth_pass.rst
 .. _partition_third_pass.rst: partition_third_pass.rst

@@ -79,7 +79,9 @@ the last ``optimize_mirroring``, which mirrored 7,016 cells here and 7,017 there
 A third run of the stage, from the project's own folder with another build folder, mirrored 7,017 again
 and gave the build of record's ``4_cts.odb`` (``3d0adbb3``). The thread count was 8 in all three, so the
 one difference between the runs that mirrored 7,017 and the one that mirrored 7,016 is the checkout's path. From there the route, the ECO stage
-and the final layout differ a little. The pin order is the same.
+and the final layout differ a little. The pin order is the same. (Later runs showed that the step's result
+varies between runs from one checkout on a loaded machine, and not with the path: see
+`release_1_0_1.rst <release_1_0_1.rst>`_.)
 
 .. list-table::
    :header-rows: 1

@@ -13,7 +13,8 @@ from pathlib import Path
 STAGES = [
     "1_synth.v", "2_1_floorplan.odb", "2_2_pdn.odb", "2_3_scan.odb", "3_1_global.odb",
     "3_2_scan_stitched.odb", "3_3_repaired.odb", "3_3_place.odb", "4_1_tree.odb", "4_2_repaired.odb", "4_cts.odb", "5_1_grt.odb",
-    "5_route.odb", "5_route.spef", "5_eco.odb", "final.odb", "final.v", "final.spef", "final.gds",
+    "5_route.odb", "5_route.spef", "5_eco_1.odb", "5_eco_1.spef", "5_eco_2.odb", "5_eco_2.spef",
+    "5_eco_3.odb", "5_eco_3.spef", "5_eco.odb", "final.odb", "final.v", "final.spef", "final.gds",
     "LEVEL.lef", "LEVEL_slow.lib", "LEVEL_fast.lib", "LEVEL_typical.lib",
     "LEVEL_slow.latency", "LEVEL_fast.latency", "LEVEL_typical.latency",
 ]

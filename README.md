@@ -19,13 +19,24 @@ SIGNOFF PASS at both levels, with 29 checks for the partition (`idir_bank`) and 
 ([record](runs/release_1_0.rst)). The figures below are those of that build unless a row says otherwise.
 The partition came out bit for bit the same as its build of record ([fourth pass](runs/closure_fourth_pass.rst)).
 The top's layout differs slightly from the one in the [seventh pass](runs/closure_seventh_pass.rst),
-because from the same clock tree the tree stage's mirroring step mirrored one cell fewer in a checkout
-at another path. Its setup at SS is +0.7 ps and its hold at least +4.2 ps, and flat timing of the die passes
+because from the same clock tree the tree stage's mirroring step mirrored one cell fewer in that run. Its setup at SS is +0.7 ps and its hold at least +4.2 ps, and flat timing of the die passes
 in every mode and corner.
 
 Every target below is met but one of the project's own: the top keeps 4.2 ps of hold at FF, below the 5 ps
 margin that the project keeps at each level for flat timing (the seventh pass kept 6.8 ps). It is listed in
 `signoff/pending` and open in release 1.0.
+
+Release 1.0.1 is in progress ([record](runs/release_1_0_1.rst)). The two tops of release 1.0 came from the
+mirroring step, whose result late in the tree stage's session varied from run to run, and not from the
+checkout's path. Mirroring now runs in a session of its own, the ECO stage repairs in rounds until its own
+extraction meets the margins, and the die's port budgets count from the top level's registers in flat
+timing as in the top's sign-off. From two checkouts at different paths, both levels gave the same
+databases through the tree stage and the same layout, netlist, SPEF, GDS and partition views after it,
+and the partition built this way (commit `43e17e0`) signs off with `--release` at the same figures as in
+release 1.0. Its routed databases still differed in the numbering of one master's pin-access data. The
+route and ECO stages now rebuild pin access before they write (commit `f862dd9`), which changes the
+partition's detailed route. That partition has not been signed off yet, and the top's new build has not
+finished, so the figures below are still those of release 1.0.
 
 The RTL was frozen at commit `8cc3dcb`. One change followed, for a reason from the power report: commit
 `7624a05` gates the probe-queue register files' clocks by their enables, because their sixteen 25 fF
@@ -40,7 +51,7 @@ changes need a reason from a report, a review or a failing test.
 | request interval per bank, full load | at most 2.0 cycles | 2.000 | bench `+test=workload` | closed |
 | setup and hold, func and shift, SS, TT and FF, extracted | no negative slack | partition setup +7.1 ps, hold +8.0 ps; top setup +0.7 ps, hold +4.2 ps (estimates, typical-only SRAM views) | `signoff run --release` at both levels on the release build | closed |
 | hold margin kept for flat timing (project's own) | 5 ps at every corner | partition +15.7, +11.1 and +8.0 ps at SS, TT and FF; top +10.2, +8.2 and +4.2 ps | `signoff run --release` at both levels on the release build | open at the top's FF corner (0.8 ps short; seventh pass +6.8 ps) |
-| flat timing of the die, every mode and corner | no negative slack | setup +0.7 ps at SS in `func`; hold +6.9, +8.2 and +4.2 ps at SS, TT and FF in `func`; `shift` passes | `scripts/flat_timing.sh` in `make signoff` on the release build | closed |
+| flat timing of the die, every mode and corner | no negative slack | setup +0.7 ps at SS in `func`; hold +6.9, +8.2 and +4.2 ps at SS, TT and FF in `func`; `shift` passes | `scripts/flat_timing.sh` in `make signoff` on the release build, with the port reference then taken over the whole die | closed |
 | partition die | at most 16,000 um2 | 15,828 um2 (158.436 x 99.900 um) | partition sign-off, goals | closed |
 | top die | at most 84,500 um2 | 82,785 um2 (398.196 x 207.900 um) | top sign-off, goals | closed |
 | planned cells, partition | about 14,500 (ceiling 29,000) | 14,291 synthesized, 15,728 routed | partition sign-off, size | closed |
@@ -57,7 +68,8 @@ changes need a reason from a report, a review or a failing test.
 | mutants caught | 85% of all, 70% of control | top 26 of 30 and 19 of 20, partition 29 of 30 and 20 of 20 | `--only mutants` | closed |
 
 Figures that rest on the typical-only SRAM views (timing through the macros, power and IR) are estimates.
-`signoff/pending` lists what is still open: the top's hold margin at FF.
+`signoff/pending` lists what is still open: the top's hold margin at FF, and databases that differ from
+one build to the next in their pin-access numbering.
 
 ## Using it
 
