@@ -442,11 +442,20 @@ proc hold_endpoints {margin} {
   }
   return $pins
 }
-set short_hold [hold_endpoints $hold_margin]
+# The repair aims above the hold margin by the most that a reroute has been
+# seen to take back, so that one round usually suffices; the next round
+# still judges the extraction against the margin itself. Repaired to the
+# margin, hold at FF read 0.8 ps less once routed on the release 1.0 top, and
+# 2.3 ps less on the partition at commit f862dd9 (8.5 ps aimed, 6.2 ps read),
+# which then took a second repair and another 40-minute detailed route.
+set repair_headroom 3.0
+set hold_target [expr {$hold_margin + $repair_headroom}]
+puts "eco: hold repaired to [format %.1f $hold_target] ps"
+set short_hold [hold_endpoints $hold_target]
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -hold -hold_margin $hold_target -verbose
 
 # endpoints that the hold repair left
 # repair_timing reads a new buffer's net without wires, and the old net with
@@ -503,7 +512,7 @@ proc hold_leftovers {before margin setup_room placed} {
   }
   puts "eco: of [dict size $pins] endpoints below the hold margin, $edited repaired, $buffered get a buffer, $skipped have no setup room"
 }
-hold_leftovers $short_hold $hold_margin [expr {$setup_margin + 40}] $placed
+hold_leftovers $short_hold $hold_target [expr {$setup_margin + 40}] $placed
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
