@@ -27,6 +27,8 @@ RTL := $(sort $(wildcard $(ROOT)/rtl/*.sv))
 KIT_VIEWS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib
 MACRO_VIEWS := $(VIEWS)/fakeram_256x64.lib $(VIEWS)/fakeregfile_32x46.lib
 COMMON := $(CURDIR)/scripts/libraries.tcl $(CURDIR)/scripts/setup.tcl $(SETTINGS) $(SDC_FILE)
+# each level's settings source its port budgets
+COMMON += $(CURDIR)/$(LEVEL)/ports.tcl $(CURDIR)/scripts/port_budgets.tcl
 
 CORNERS := slow fast typical
 # The top reads the partition's views of the routed layout, or with
@@ -45,8 +47,6 @@ ifeq ($(LEVEL),idir)
   # every stage reads the partition's views through libraries.tcl or its own
   # corner set-up, so each one runs again when they change
   COMMON += $(BLOCK_VIEWS)
-  # the top's settings source its port budgets
-  COMMON += $(CURDIR)/idir/ports.tcl
 endif
 
 # A stage runs again only when the content of one of its inputs changes. Each

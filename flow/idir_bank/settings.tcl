@@ -28,3 +28,6 @@ set max_transition 320
 set scan_chains 8
 set scan_first_port 0
 set scan_exclude {*_sync.*}
+
+# port budgets of the route and ECO stages
+source [file join [file dirname [info script]] ports.tcl]

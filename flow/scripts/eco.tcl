@@ -87,43 +87,17 @@ if {[llength $partition_pins]} {
   set_timing_derate -early 0.90 -cell_delay [lmap pin $partition_pins {get_cells [[$pin getInst] getName]}]
 }
 
-# Port budgets count from the register that the SDC's at_mean_arrival finds
-# nearest the mean clock arrival. Sign-off, one corner a session, finds the
-# one nearest that corner's mean; this session holds two corners and takes one
-# register for both, which stands a few ps off each corner's mean (3.9 ps at
-# slow in the partition's third pass, where the flow read hold on a request
-# input 4.3 ps better than sign-off did). Port paths read that much better or
-# worse here.
-proc reference_offset {} {
-  set worst 0.0
-  foreach {key pin} [array get ::clock_arrival::chosen] {
-    set clock [lindex [split $key ,] 0]
-    lassign [::clock_arrival::measure $clock] name pins means
-    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    dict for {corner time} [dict get $arrivals $clock] {
-      set worst [expr {max($worst, abs($time - [dict get $means $corner]))}]
-    }
-  }
-  return [sta::time_sta_ui $worst]
-}
-# A level whose settings define its port budgets (the top's ports.tcl)
-# tightens only the port paths, by the side and the amount that sign-off reads
-# worse, and keeps plain margins for the paths between registers. (Raising
-# both margins of every path by the offset instead gave the top's fourth
-# pass, at 21.3 ps of offset, 3,604 hold buffers on register-to-register and
-# scan paths.) The partition, whose offset is a few ps (2.9 in its fourth
-# pass), raises both margins by it, as its signed-off build did.
+# Margins: setup not negative, and 5 ps of hold, the margin that flat timing
+# of the die needs. A level whose settings define its port budgets (ports.tcl
+# at each level) tightens the port paths by the side and the amount that
+# sign-off reads worse, since this session holds two or three corners and one
+# reference register for them (scripts/port_budgets.tcl).
+set setup_margin 0.0
+set hold_margin 5.0
 if {[info procs ::flow_port_budgets] ne ""} {
-  set setup_margin 0.0
-  set hold_margin 5.0
   flow_port_budgets eco
-  puts "eco: margins setup [format %.1f $setup_margin] ps, hold [format %.1f $hold_margin] ps"
-} else {
-  set offset [reference_offset]
-  set setup_margin $offset
-  set hold_margin [expr {5 + $offset}]
-  puts "eco: port reference [format %.1f $offset] ps off the mean, margins setup [format %.1f $setup_margin] ps, hold [format %.1f $hold_margin] ps"
 }
+puts "eco: margins setup [format %.1f $setup_margin] ps, hold [format %.1f $hold_margin] ps"
 set setup_slack [func_setup_slack]
 set hold_slack [worst_slack -min]
 puts "eco: round $round, routed, setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps"
