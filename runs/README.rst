@@ -325,6 +325,17 @@ the flow in ``flow/``. Overflow is that of global routing and DRC that of the de
      - 0; sign-off's DRC and LVS pass on the partition
      - partition the same figures as release 1.0
      - `release_1_0_1.rst`_
+   * - toward release 1.0.1: ECO repair 3 ps above the judged margin, only port paths tightened at the
+       partition (commits ``9d949bf`` and ``82e365d``), from two clean clones
+     - both
+     - partition GDS, ``signoff run --release`` passes (29 checks); top through its route stage, ECO not run
+     - partition +7.4 ps at SS in sign-off
+     - 0
+     - partition +7.8 ps (FF), +11.6 ps (TT), +19.1 ps (SS) in sign-off
+     - 0
+     - 0; sign-off's DRC and LVS pass on the partition
+     - partition one ECO repair round (10 endpoints); every partition stage the same in both clones
+     - `release_1_0_1.rst`_
 
 .. _closure_fifth_pass.rst: closure_fifth_pass.rst
 .. _closure_sixth_pass.rst: closure_sixth_pass.rst

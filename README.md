@@ -28,15 +28,15 @@ margin that the project keeps at each level for flat timing (the seventh pass ke
 
 Release 1.0.1 is in progress ([record](runs/release_1_0_1.rst)). The two tops of release 1.0 came from the
 mirroring step, whose result late in the tree stage's session varied from run to run, and not from the
-checkout's path. Mirroring now runs in a session of its own, the ECO stage repairs in rounds until its own
-extraction meets the margins, and the die's port budgets count from the top level's registers in flat
-timing as in the top's sign-off. From two checkouts at different paths, both levels gave the same
-databases through the tree stage and the same layout, netlist, SPEF, GDS and partition views after it,
-and the partition built this way (commit `43e17e0`) signs off with `--release` at the same figures as in
-release 1.0. Its routed databases still differed in the numbering of one master's pin-access data. The
-route and ECO stages now rebuild pin access before they write (commit `f862dd9`), which changes the
-partition's detailed route. That partition has not been signed off yet, and the top's new build has not
-finished, so the figures below are still those of release 1.0.
+checkout's path. Mirroring now runs in a session of its own, the route and ECO stages rebuild pin access
+before they write a database, the ECO stage repairs in rounds until its own extraction meets the margins,
+both levels tighten only their port paths for the distance between the flow's reference register and
+sign-off's, and the die's port budgets count from the top level's registers in flat timing as in the top's
+sign-off. At commit `82e365d`, two clean clones at different paths gave byte-identical partition databases,
+netlist, SPEF, GDS and views at every stage, and the same top through the route stage; the partition
+signs off with `--release` at setup +7.4 ps and hold +19.1, +11.6 and +7.8 ps at SS, TT and FF. The top
+has not yet been through its ECO stage and sign-off at that commit, so the figures below are still those
+of release 1.0.
 
 The RTL was frozen at commit `8cc3dcb`. One change followed, for a reason from the power report: commit
 `7624a05` gates the probe-queue register files' clocks by their enables, because their sixteen 25 fF
