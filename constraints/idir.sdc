@@ -114,7 +114,9 @@ set_false_path -hold -from [get_ports trst_n]
 # across the asynchronous boundary.
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
-# BIST done and fail go back to tck through synchronizers, and fail is stable
-# while done is high. The same bound keeps the bus skew under one clk period.
+# BIST done goes back to tck through a synchronizer, and fail is copied only
+# while the synchronized done is high. fail changes only at the end of a run,
+# before done rises, and keeps its value through rst_n. The same bound keeps
+# the bus skew under one clk period.
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

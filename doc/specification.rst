@@ -64,8 +64,9 @@ Uncertainty is 33 ps for setup and 8 ps for hold on both clocks in both modes. T
 
 Three signals cross between ``clk`` and ``tck``. The BIST start level goes from ``tck`` to ``clk`` through
 ``idir_sync``, and BIST done goes back the same way. The 40 fail bits are copied into ``tck`` only while
-the synchronized done is high, and the ``clk`` side holds them constant from before done rises, so they
-need no synchronizer. ``rst_n`` enters ``clk`` through ``idir_sync``, and ``trst_n`` enters ``tck`` through
+the synchronized done is high. The ``clk`` side loads them only at the end of a run, before done rises,
+and neither ``rst_n`` nor a new start changes them, so they are constant whenever ``tck`` can see done high
+and need no synchronizer. This also holds for the two ``tck`` edges after ``rst_n`` has cleared done. ``rst_n`` enters ``clk`` through ``idir_sync``, and ``trst_n`` enters ``tck`` through
 ``idir_reset_sync``.
 
 Reset
@@ -408,8 +409,12 @@ of the same bank and set, which keeps the compare off the arbiter path, and neit
 that cycle. Chaining by set orders every round of a set, so a set probe is behind every earlier round of its
 set and every later round of the set is behind it. Rounds of different lines in one set are ordered as a
 side effect. Acks clear mask bits, up to eight a cycle. An entry releases when its mask is empty and it has
-no predecessor. At most one entry releases a cycle, chosen round-robin among the candidates, and an own
-entry is a candidate only while its bank's grant register is free. An own entry's release loads
+no predecessor. At most one entry releases a cycle, and an own entry is a candidate only while its bank's
+grant register is free. Each bank has a round-robin pointer for its own entries, which moves past each own
+release of that bank, and the other entries share one pointer, which moves past each of their releases. The
+lowest-numbered candidate at or above its pointer releases, or the lowest-numbered candidate when there is
+none. A bank's own releases therefore follow its pointer whatever the other banks do, and an own entry that
+is a candidate is passed by at most 31 other own releases of its bank. An own entry's release loads
 ``bank_grant_*`` for its bank and drives ``release_*`` to its partition in the same cycle. Back-invalidation
 and set-probe entries release silently. Every own request allocates an entry, even with no holders, so it
 gets exactly one grant and its slot exactly one release.

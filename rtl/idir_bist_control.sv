@@ -120,11 +120,10 @@ module idir_bist_control (
     end
   end
 
-  // fail bits, held while done
+  // fail bits, loaded only at the end of a run
+  // They have no reset, because tck can still be copying them for two edges after rst_n clears done.
   always_ff @(posedge sequence_clk) begin
-    if (reset)
-      fail <= '0;
-    else if (finish)
+    if (finish)
       fail <= {queue_fail, bank_bist_fail};
   end
 

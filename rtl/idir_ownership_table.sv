@@ -75,6 +75,10 @@ module idir_ownership_table
   logic [BANKS-1:0]                     grant_reserved;
   logic [ENTRIES-1:0]                   grant_busy;
   logic [ENTRIES-1:0]                   eligible;
+  logic [ENTRIES-1:0]                   last_release;
+  logic [BANKS-1:0][ENTRIES-1:0]        own_priority;
+  logic [ENTRIES-1:0]                   other_priority;
+  logic [ENTRIES-1:0]                   other_current;
   logic [ENTRIES-1:0]                   release_priority;
   logic [ENTRIES-1:0]                   release_masked;
   logic [ENTRIES-1:0]                   release_candidates;
@@ -223,7 +227,19 @@ module idir_ownership_table
     end
   end
 
-  // round robin, the entry after the last release first
+  // round robin, own entries by their bank's pointer and other entries by a pointer of their own
+  // An own entry is a candidate only while its bank's grant register is free, so a pointer shared with
+  // the other banks would come back to it from anywhere and could pass it on every turn. The pointers
+  // follow the releases a cycle late from last_release. Own entries cannot release in their bank's release
+  // cycle, but other entries can, so their pointer is bypassed in that cycle.
+  assign other_current = releasing && !released_own ? last_release : other_priority;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      release_priority[i] = own[i] ? own_priority[bank[i]][i] : other_current[i];
+    end
+  end
+
   assign release_masked = eligible & release_priority;
   assign release_candidates = release_masked != '0 ? release_masked : eligible;
   assign release_onehot = release_candidates & ~(prefix_or(release_candidates) << 1);
@@ -240,13 +256,48 @@ module idir_ownership_table
     if (reset) begin
       releasing <= 1'b0;
       releasing_onehot <= '0;
-      release_priority <= '0;
+      last_release <= '0;
     end else begin
       releasing <= eligible != '0;
       releasing_onehot <= release_onehot;
       if (eligible != '0)
-        release_priority <= prefix_or(release_candidates) << 1;
+        last_release <= prefix_or(release_candidates) << 1;
     end
+  end
+
+  // pointers, each clocked only when it moves
+  for (genvar b = 0; b < BANKS; b++) begin : g_own_priority
+    logic own_priority_clk;
+
+    idir_clock_gate u_own_priority_gate (
+      .clk         (clk),
+      .enable      (reset || (releasing && released_own && released_bank == BANK_BITS'(b))),
+      .test_enable (scan_en),
+      .gated_clk   (own_priority_clk)
+    );
+
+    always_ff @(posedge own_priority_clk) begin
+      if (reset)
+        own_priority[b] <= '0;
+      else
+        own_priority[b] <= last_release;
+    end
+  end
+
+  logic other_priority_clk;
+
+  idir_clock_gate u_other_priority_gate (
+    .clk         (clk),
+    .enable      (reset || (releasing && !released_own)),
+    .test_enable (scan_en),
+    .gated_clk   (other_priority_clk)
+  );
+
+  always_ff @(posedge other_priority_clk) begin
+    if (reset)
+      other_priority <= '0;
+    else
+      other_priority <= last_release;
   end
 
   // released entry

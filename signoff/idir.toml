@@ -75,4 +75,4 @@ reason = "BIST done (clk to tck) and the BIST start level (tck to clk) are level
 scheme = "qualified"
 from = ["u_bist_control.fail"]
 to = ["u_bist_control.bist_fail_tck"]
-reason = "the fail bits are held from before done rises and copied into tck only while the synchronized done is high"
+reason = "the fail bits are loaded only at the end of a run, before done rises, and kept through rst_n and the next start, so they are constant while the synchronized done is high, which is the only time tck copies them"
