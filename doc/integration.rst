@@ -340,8 +340,9 @@ Test access
 TAP
 ~~~
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. Data registers shift least significant bit
-first. The data registers' contents are given in the Interface document, section TAP and memory BIST.
+The TAP has a 4-bit instruction register, and data registers shift least significant bit first. Its
+departures from IEEE 1149.1 and the data registers' contents are given in the Interface document, section
+TAP and memory BIST.
 
 .. list-table::
    :header-rows: 1

@@ -152,7 +152,7 @@ Core ports (north)
      - 1
      - out
      - clk
-     - The same signal as ``bank_dir_ready``, registered separately for the north side.
+     - The same register as ``bank_dir_ready``.
 
 Fill bus (south in, north out)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -426,13 +426,13 @@ An ``INJECT`` packet arms one bank. Its fields are:
      - First bit of the 64-bit macro word to flip.
    * - 15:10
      - second
-     - Second bit to flip when double is 1.
+     - Second bit to flip when double is 1. If ``second`` equals ``first``, that bit is flipped once.
 
 The armed bank's next lookup write to a macro of the target kind flips the chosen bits of the 64-bit word
 as it is written, and the bank is then disarmed. Writes of the sweep and of BIST are not affected. Until that
 write, a further ``INJECT`` packet to any bank may change which bits are flipped. Tag words are written by
 every fill and every recovery, and presence words by every fill, every evict hit, every own hit and every
-recovery.
+recovery. ``rst_n`` disarms the bank. BIST does not, so the first lookup write after a run takes the flips.
 
 The flips are made at the macro's write port only. A lookup to the same set in the next issue slot takes the
 word forwarded from the write, without the flips, and writes its own result over them, so the injected error
@@ -480,7 +480,7 @@ bad parity. Two flips in the same half are not detected.
 
 "Every core" means a probe with struct bits 111 to each of the eight cores. A bad way is never hit and
 never chosen as a victim. The partner way of a written word is written back exactly as it was read, so an
-error in it stays until that way itself is changed or recovered.
+error in it stays until a lookup writes that way or recovers it.
 
 With ``ECC_ENABLE`` at 0, tag parity and presence check bits are still written but never checked, and
 words are used as read.
@@ -531,8 +531,13 @@ out ``IDCODE``.
 TAP and memory BIST
 -------------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures 0001. Data registers shift
-least significant bit first.
+The TAP has the IEEE 1149.1 controller and a 4-bit instruction register, which captures 0001. Data
+registers shift least significant bit first. It departs from the standard in four ways. There is no
+boundary-scan register, so ``EXTEST``, ``SAMPLE`` and ``PRELOAD`` are absent and their codes act as
+``BYPASS``. ``tdo`` is driven to 0 outside Shift-IR and Shift-DR instead of being left in high impedance.
+``trst_n`` resets the TAP at the next rising edge of ``tck``, not at once. The instruction and the BIST start
+level change at the rising edge of ``tck`` that leaves Update-IR or Update-DR, not at the falling edge in
+that state.
 
 .. list-table::
    :header-rows: 1
@@ -566,16 +571,20 @@ are valid only while ``done`` is 1.
 A rising start level, carried into ``clk`` through a synchronizer, starts a run as follows:
 
 #. ``done`` is cleared and ``bank_req_ready`` is forced low on all four banks. Requests held at the ports
-   wait.
+   wait. The start level changes at the rising edge of ``tck`` that leaves Update-DR, and
+   ``bank_req_ready`` falls at the third or fourth rising edge of ``clk`` after it.
 #. The top waits until every partition's queue, pipeline and probe buffer, every probe queue and the
-   ownership table are empty. Cores keep acknowledging meanwhile.
+   ownership table are empty and every bank has taken its grant. Cores keep acknowledging meanwhile.
 #. ``core_dir_ready`` and ``bank_dir_ready`` fall, and March C- runs at speed on all 40 macros, the eight
    of each partition and the eight probe queues. It takes about 2,560 cycles.
 #. ``done`` and the fail bits are set. Each partition then runs its initialization sweep (256 cycles).
 #. When the sweeps have ended, ``core_dir_ready`` and ``bank_dir_ready`` rise and the bank ports open.
 
 ``done`` stays at 1 until the next start or ``rst_n``. A run leaves the directory empty and the
-configuration registers unchanged. The start level has no effect until it has been seen low again.
+configuration registers unchanged. The start level has no effect until it has been seen low again. A
+rise of the start level while a run is in progress is ignored. A start while the initialization sweep after
+``rst_n`` is still running begins the run at once, and the directory comes up after the sweep that follows
+the March.
 
 Where requests meet
 -------------------
@@ -715,8 +724,9 @@ The partition is reached only from the top. Its ports face the spine and all are
    * - ``req_valid``, ``req_ready``
      - 1, 1
      - in, out
-     - Request handshake. ``req_ready`` is a register output and is low in reset and during the sweep and
-       BIST.
+     - Request handshake. ``req_ready`` is a register output. It is low in reset and during the sweep, and
+       from the edge after the one that takes ``bist_start`` until the sweep after BIST ends. A request
+       taken at that edge is looked up after that sweep.
    * - ``req_op``
      - 2
      - in

@@ -147,9 +147,9 @@ presence macro ``m`` holds the same two ways. The two ways of a word are partner
      - spare
      - Written 0, never checked.
 
-The macros have no write mask, so every write rewrites both ways of a word. The way that the lookup does
-not change is written back exactly as it was last written, either as read or as forwarded from the older
-lookup, and is never re-encoded. An uncorrectable error in it therefore stays visible.
+The macros have no write mask, so every write rewrites both ways of a word. The partner way, which the
+lookup does not write, is written back exactly as it was last written, either as read or as forwarded from
+the older lookup, and is never re-encoded. An uncorrectable error in it therefore stays visible.
 
 SEC-DED code
 ~~~~~~~~~~~~
@@ -334,8 +334,8 @@ Recovery keeps a core from holding a line that the directory no longer tracks. W
 * An uncorrectable presence word on the way that a lookup touches is treated as held by every core. An own
   request probes all eight cores, a fill hit or evict hit back-invalidates the line at all eight cores, and
   a fill miss back-invalidates the victim's old line at all eight cores.
-* A correctable error is written back corrected when the lookup changes that way, and left as it is
-  otherwise.
+* A correctable error is written back corrected in the way that the lookup writes, even when its bits keep
+  their values, and is left as it is in the partner way.
 
 Initialization sweep and BIST
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -381,7 +381,7 @@ Top
      - 577 registers without reset. The data registers are clock-gated by ``fill_in_valid``.
    * - TAP
      - ``idir_tap``
-     - IEEE 1149.1 controller with ``IDCODE``, ``BYPASS``, ``BIST_START`` and ``BIST_STATUS``.
+     - TAP controller with ``IDCODE``, ``BYPASS``, ``BIST_START`` and ``BIST_STATUS``.
    * - BIST control
      - ``idir_bist_control``
      - Takes the start from ``tck``, drains the block, starts the partitions' BIST, runs the probe-queue
