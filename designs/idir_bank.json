@@ -72,7 +72,7 @@
       "+test=back_invalidation",
       "+test=config",
       "+test=bist",
-      "+test=reset_clk",
+      "+test=reset_clk +stuck_macro=u_bank2.u_presence1 +stuck_address=90",
       "+test=reset_tap",
       "+test=random +seed=1",
       "+test=ordering"

@@ -10,12 +10,31 @@ module fakeram_256x64 (
 );
 
   reg [63:0] mem [0:255];
+  reg        stuck;
+  reg [7:0]  stuck_address;
+  string     path;
+  string     name;
+  integer    address;
+
+  // Bit 0 of word +stuck_address reads 1 in the instance whose path contains +stuck_macro, so that a
+  // bench can make memory BIST fail. With neither plusarg the model is fault free.
+  initial begin
+    stuck = 1'b0;
+    stuck_address = 8'd0;
+    path = $sformatf("%m");
+    if ($value$plusargs("stuck_macro=%s", name) && $value$plusargs("stuck_address=%d", address)) begin
+      stuck_address = address[7:0];
+      for (int i = 0; i + name.len() <= path.len(); i++)
+        if (path.substr(i, i + name.len() - 1) == name)
+          stuck = 1'b1;
+    end
+  end
 
   always @(posedge clk) begin
     if (ce_in) begin
       if (we_in)
         mem[addr_in] <= wd_in;
-      rd_out <= mem[addr_in];
+      rd_out <= mem[addr_in] | {63'd0, stuck && addr_in == stuck_address};
     end else begin
       rd_out <= {64{1'bx}};
     end

@@ -14,6 +14,11 @@ package idir_scoreboard_pkg;
     bit granted;
     longint first_probe;
     longint last_ack;
+    longint accepted;
+    longint granted_at;
+    longint ready;
+    int passed;
+    round_record previous;
 
     function bit acks_in();
       return acked == expected;
@@ -21,6 +26,17 @@ package idir_scoreboard_pkg;
 
     function bit ended();
       return acks_in() && (round.kind != KIND_OWN || granted);
+    endfunction
+
+    // edge at which the last ack was taken, or the request for a round without probes
+    function longint acks_edge();
+      return expected == '0 ? accepted : last_ack + 1;
+    endfunction
+
+    function longint end_edge();
+      if (!ended())
+        return -1;
+      return round.kind == KIND_OWN ? granted_at : acks_edge();
     endfunction
 
     // a set probe stands for every line of its bank and set
@@ -51,6 +67,15 @@ package idir_scoreboard_pkg;
     int bank_rounds [BANKS][3];
     int max_rounds_open;
 
+    // own grant fairness
+    int grant_bound;
+    round_record set_last [BANKS][int];
+    round_record contenders [BANKS][$];
+    int fair_checked;
+    int fair_over;
+    round_record most_passed;
+    round_record longest_wait;
+
     function new(longint unsigned seed);
       for (int b = 0; b < BANKS; b++)
         banks[b] = new(b);
@@ -61,6 +86,7 @@ package idir_scoreboard_pkg;
       probes_seen = 0;
       grants_seen = 0;
       max_rounds_open = 0;
+      grant_bound = -1;
     endfunction
 
     function void error(string text);
@@ -94,6 +120,12 @@ package idir_scoreboard_pkg;
           record.granted = 0;
           record.first_probe = -1;
           record.last_ack = -1;
+          record.accepted = edge_now;
+          record.granted_at = -1;
+          record.ready = -1;
+          record.passed = 0;
+          record.previous = set_last[b].exists(int'(record.round.line[9:2])) ? set_last[b][int'(record.round.line[9:2])] : null;
+          set_last[b][int'(record.round.line[9:2])] = record;
           records.push_back(record);
           unfinished[b].push_back(record);
           for (int c = 0; c < CORES; c++)
@@ -103,6 +135,8 @@ package idir_scoreboard_pkg;
             if (owns[b].exists(record.round.id))
               error($sformatf("bench reused id %0d of bank %0d", record.round.id, b));
             owns[b][record.round.id] = record;
+            if (grant_bound >= 0)
+              contenders[b].push_back(record);
           end
           rounds_made[record.round.kind]++;
           bank_rounds[b][record.round.kind]++;
@@ -204,11 +238,77 @@ package idir_scoreboard_pkg;
       foreach (cores[c])
         if (cores[c].holds(record.round.line))
           error($sformatf("grant id %0d of %s while core %0d holds the line", id, describe(record), c));
+      record.granted_at = edge_now;
+      if (grant_bound >= 0)
+        count_grant(bank, record);
       record.granted = 1;
       owns[bank].delete(id);
       if (!banks[bank].release_own(id))
         error($sformatf("model has no own round for grant id %0d of bank %0d", id, bank));
       collect();
+    endfunction
+
+    // A round is ready once its last ack is taken and the previous round of its bank and set has ended.
+    // Every own grant of the bank after that, until its own, counts against it.
+    function void update_ready(int bank);
+      foreach (contenders[bank][i]) begin
+        round_record record;
+        record = contenders[bank][i];
+        if (record.ready < 0 && record.acks_in() && (record.previous == null || record.previous.ended())) begin
+          record.ready = record.acks_edge();
+          if (record.previous != null && record.previous.end_edge() > record.ready)
+            record.ready = record.previous.end_edge();
+        end
+      end
+    endfunction
+
+    function void count_grant(int bank, round_record record);
+      longint wait_cycles;
+      update_ready(bank);
+      for (int i = contenders[bank].size() - 1; i >= 0; i--) begin
+        if (contenders[bank][i] == record)
+          contenders[bank].delete(i);
+        else if (contenders[bank][i].ready >= 0 && contenders[bank][i].ready < edge_now)
+          contenders[bank][i].passed++;
+      end
+      if (record.ready < 0)
+        return;
+      fair_checked++;
+      wait_cycles = edge_now - record.ready;
+      if (most_passed == null || record.passed > most_passed.passed)
+        most_passed = record;
+      if (longest_wait == null || record.granted_at - record.ready > longest_wait.granted_at - longest_wait.ready)
+        longest_wait = record;
+      if (record.passed > grant_bound) begin
+        fair_over++;
+        error($sformatf("grant id %0d of %s (entry %0d) came %0d cycles after it was ready, behind %0d other own grants of its bank (at most %0d)",
+                        record.round.id, describe(record), record.entry, wait_cycles, record.passed, grant_bound));
+      end
+    endfunction
+
+    function void start_fairness(int bound);
+      grant_bound = bound;
+      fair_checked = 0;
+      fair_over = 0;
+      most_passed = null;
+      longest_wait = null;
+      foreach (contenders[b])
+        contenders[b].delete();
+    endfunction
+
+    function void report_fairness(string what);
+      if (grant_bound < 0)
+        return;
+      $display("%s: %0d own rounds checked, %0d behind more than %0d other own grants of their bank", what, fair_checked,
+               fair_over, grant_bound);
+      if (most_passed != null)
+        $display("%s: most other grants %0d, id %0d of %s (entry %0d), ready at edge %0d, granted %0d cycles later", what,
+                 most_passed.passed, most_passed.round.id, describe(most_passed), most_passed.entry, most_passed.ready,
+                 most_passed.granted_at - most_passed.ready);
+      if (longest_wait != null)
+        $display("%s: longest wait %0d cycles after ready, id %0d of %s (entry %0d), behind %0d other own grants", what,
+                 longest_wait.granted_at - longest_wait.ready, longest_wait.round.id, describe(longest_wait),
+                 longest_wait.entry, longest_wait.passed);
     endfunction
 
     // the directory was reset or ran BIST and forgot everything
@@ -220,6 +320,10 @@ package idir_scoreboard_pkg;
         waiting_cores[b][c].delete();
       foreach (owns[b])
         owns[b].delete();
+      foreach (set_last[b])
+        set_last[b].delete();
+      foreach (contenders[b])
+        contenders[b].delete();
       foreach (owner[e])
         owner[e] = null;
       foreach (banks[b]) begin

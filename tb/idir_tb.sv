@@ -11,6 +11,11 @@ module idir_tb;
   localparam int FILL_HALF = 2;
   localparam int FILL_EIGHTH = 3;
 
+  // The specification's 31 other own releases while a candidate, plus one round in the release stage or
+  // grant register and one more in the two cycles from the ack at the port to the candidate.
+  localparam int BURST_LINES = 1920;
+  localparam int OWN_GRANT_BOUND = 33;
+
   real period_ns;
   string test;
   longint unsigned seed;
@@ -414,8 +419,10 @@ module idir_tb;
         board.error(board.cores[c].failure);
         board.cores[c].failure = "";
       end
-    if (board.errors >= 20)
+    if (board.errors >= 20) begin
+      board.report_fairness("own burst");
       bench_fail($sformatf("%0d errors, first: %s", board.errors, board.first_error));
+    end
 
     // inputs for the next edge
     for (int b = 0; b < BANKS; b++) begin
@@ -2212,6 +2219,146 @@ module idir_tb;
     end
   endtask
 
+  // own burst
+  // Each bank owns 1,920 lines, each held by one core, as fast as its port takes them. Four banks offer more
+  // rounds than one release a cycle ends, so the ownership table stays full.
+  function automatic logic [35:0] burst_line(int index);
+    return address(32'h10000 + index, (index / 8) % 256);
+  endfunction
+
+  task automatic own_burst(int percent, longint unsigned burst_seed);
+    longint start;
+    longint first_own [BANKS];
+    $display("own burst at %0d%% grant ready, seed %0d", percent, burst_seed);
+    edge_limit = edge_count + 80000;
+
+    // empty directory, then the fills
+    drain(5000);
+    reset_directory(6);
+    wait_dir_ready_level(1, 2000, "before the own burst");
+    start = edge_count;
+    for (int b = 0; b < BANKS; b++)
+      for (int i = 0; i < BURST_LINES; i++)
+        push(b, OP_FILL, (i + b) % CORES, 0, burst_line(i));
+    drain(20000);
+    settle_queues();
+
+    // owns, acked 1 to 16 cycles after the probe with the credit
+    // the phase draws from its own seed, so that it repeats alone with +grant_percent and +seed
+    foreach (l2[b])
+      l2[b].random = new(burst_seed * 16 + 64'(b));
+    foreach (board.cores[c])
+      board.cores[c].random = new(burst_seed * 16 + 64'(BANKS + c));
+    ack_delay(1, 16);
+    foreach (board.cores[c])
+      board.cores[c].credit_lag_max = 0;
+    foreach (l2[b]) begin
+      l2[b].grant_ready_percent = percent;
+      first_own[b] = l2[b].accepts.size();
+    end
+    board.start_fairness(OWN_GRANT_BOUND);
+    for (int b = 0; b < BANKS; b++)
+      for (int i = 0; i < BURST_LINES; i++)
+        push(b, OP_OWN, 0, 0, burst_line(i));
+    drain(40000);
+
+    board.report_fairness("own burst");
+    board.grant_bound = -1;
+    foreach (l2[b]) begin
+      real mean;
+      mean = real'(l2[b].accepts[$] - l2[b].accepts[first_own[b]]) / real'(l2[b].accepts.size() - first_own[b] - 1);
+      $display("own burst: bank %0d took its own requests every %0.2f cycles", b, mean);
+      if (mean <= 2.0)
+        board.error($sformatf("bank %0d was never throttled in the own burst", b));
+      l2[b].grant_ready_percent = 100;
+    end
+    foreach (board.cores[c])
+      board.cores[c].credit_lag_max = 3;
+    $display("own burst at %0d%% grant ready: %0d cycles", percent, edge_count - start);
+  endtask
+
+  task automatic test_own_burst();
+    int percent;
+    if ($value$plusargs("grant_percent=%d", percent)) begin
+      own_burst(percent, seed);
+    end else begin
+      own_burst(70, 180);
+      own_burst(80, 91);
+      own_burst(90, 291);
+    end
+  endtask
+
+  // rst_n after a failed BIST run
+  // The macro model sticks one cell of the instance that +stuck_macro names, so March C- fails on that macro.
+  function automatic int stuck_fail_bit(string name);
+    int bank;
+    int macro;
+    if ($sscanf(name, "u_bank%d.u_tag%d", bank, macro) == 2)
+      return 8 * bank + macro;
+    if ($sscanf(name, "u_bank%d.u_presence%d", bank, macro) == 2)
+      return 8 * bank + 4 + macro;
+    return -1;
+  endfunction
+
+  // BIST_STATUS captured at the given rising edge of tck after the reset reaches the clk logic.
+  // The TAP waits in Run-Test/Idle with BIST_STATUS loaded. rst_n falls just after a falling edge of tck, so
+  // the clk logic resets at least 5 ns before the next rising edge, which is edge 1.
+  task automatic capture_after_reset(int edge_index, output logic [40:0] status);
+    bit out;
+    for (int step = -3; step < edge_index; step++) begin
+      @(negedge tck);
+      if (step == 0)
+        fork
+          reset_directory(6);
+        join_none
+      #1;
+      tms = step == edge_index - 3;
+      tdi = 1'b0;
+      #8;
+    end
+    for (int i = 0; i < 41; i++) begin
+      tap_step(i == 40, 0, out);
+      status[i] = out;
+    end
+    tap_step(1, 0, out);
+    tap_step(0, 0, out);
+  endtask
+
+  task automatic test_bist_reset();
+    string name;
+    int fail_bit;
+    logic [39:0] expected;
+    logic [40:0] run_status;
+    logic [40:0] status;
+    if (!$value$plusargs("stuck_macro=%s", name) || stuck_fail_bit(name) < 0) begin
+      board.error("BIST status after rst_n needs +stuck_macro=u_bank<b>.u_tag<m> or u_bank<b>.u_presence<m>");
+      return;
+    end
+    fail_bit = stuck_fail_bit(name);
+    expected = 40'd1 << fail_bit;
+
+    for (int edge_index = 1; edge_index <= 4; edge_index++) begin
+      bist_start_level(0);
+      bist_running = 1;
+      bist_start_level(1);
+      wait_dir_ready_level(0, 5000, "after a BIST start");
+      wait_dir_ready_level(1, 8000, "after the March");
+      bist_running = 0;
+      bist_status(run_status);
+      if (run_status[40] !== 1'b1 || run_status[39:0] !== expected)
+        board.error($sformatf("BIST with %s stuck read done %b fail %h, expected done 1 fail %h", name, run_status[40],
+                              run_status[39:0], expected));
+
+      capture_after_reset(edge_index, status);
+      $display("rst_n after a failed BIST run: capture at tck edge %0d reads done %b fail %h", edge_index, status[40],
+               status[39:0]);
+      if (status[40] === 1'b1 && status[39:0] !== run_status[39:0])
+        board.error($sformatf("BIST_STATUS at tck edge %0d after rst_n reads done 1 with fail %h, the run set %h",
+                              edge_index, status[39:0], run_status[39:0]));
+      wait_dir_ready_level(1, 2000, "after rst_n");
+    end
+  endtask
+
   initial begin : main
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.111;
@@ -2243,9 +2390,17 @@ module idir_tb;
       "back_invalidation": test_back_invalidation();
       "config": test_config();
       "bist": test_bist();
-      "reset_clk": test_reset_clk();
+      "reset_clk": begin
+        test_reset_clk();
+        test_bist_reset();
+      end
+      "bist_reset": test_bist_reset();
       "reset_tap": test_reset_tap();
-      "ordering": test_ordering();
+      "ordering": begin
+        test_ordering();
+        test_own_burst();
+      end
+      "own_burst": test_own_burst();
       default: bench_fail($sformatf("unknown test %s", test));
     endcase
     drain(5000);
