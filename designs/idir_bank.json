@@ -72,7 +72,7 @@
       "+test=back_invalidation",
       "+test=config",
       "+test=bist",
-      "+test=reset_clk +stuck_macro=u_bank2.u_presence1 +stuck_address=90",
+      "+test=reset_clk +stuck_macro=u_bank0.u_tag1,u_bank1.u_presence2,u_bank2.u_presence1,u_bank3.u_tag3 +stuck_address=90",
       "+test=reset_tap",
       "+test=random +seed=1",
       "+test=ordering"

@@ -13,20 +13,30 @@ module fakeram_256x64 (
   reg        stuck;
   reg [7:0]  stuck_address;
   string     path;
+  string     names;
   string     name;
   integer    address;
+  integer    first;
 
-  // Bit 0 of word +stuck_address reads 1 in the instance whose path contains +stuck_macro, so that a
-  // bench can make memory BIST fail. With neither plusarg the model is fault free.
+  // Bit 0 of word +stuck_address reads 1 in every instance whose path contains one of the names that
+  // +stuck_macro lists, separated by commas, so that a bench can make memory BIST fail. With neither
+  // plusarg the model is fault free.
   initial begin
     stuck = 1'b0;
     stuck_address = 8'd0;
     path = $sformatf("%m");
-    if ($value$plusargs("stuck_macro=%s", name) && $value$plusargs("stuck_address=%d", address)) begin
+    if ($value$plusargs("stuck_macro=%s", names) && $value$plusargs("stuck_address=%d", address)) begin
       stuck_address = address[7:0];
-      for (int i = 0; i + name.len() <= path.len(); i++)
-        if (path.substr(i, i + name.len() - 1) == name)
-          stuck = 1'b1;
+      first = 0;
+      for (int last = 0; last <= names.len(); last++)
+        if (last == names.len() || names[last] == ",") begin
+          name = names.substr(first, last - 1);
+          if (name.len() > 0)
+            for (int i = 0; i + name.len() <= path.len(); i++)
+              if (path.substr(i, i + name.len() - 1) == name)
+                stuck = 1'b1;
+          first = last + 1;
+        end
     end
   end
 

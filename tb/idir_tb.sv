@@ -574,7 +574,24 @@ module idir_tb;
     end
   endtask
 
-  task automatic start_up();
+  // Scan shift with both resets high, as a production test leaves the part. scan_en opens every clock gate,
+  // so each register takes whatever reaches it until the resets that follow.
+  task automatic scan_shift(int cycles);
+    rst_n = 1'b1;
+    trst_n = 1'b1;
+    scan_en = 1'b1;
+    repeat (cycles) begin
+      scan_in = CHAINS'(random.next());
+      @(posedge clk);
+      #(period_ns * 0.2);
+    end
+    scan_en = 1'b0;
+    scan_in = '0;
+    rst_n = 1'b0;
+    trst_n = 1'b0;
+  endtask
+
+  task automatic start_up(bit scan_first);
     int low_cycles;
     rst_n = 1'b0;
     trst_n = 1'b0;
@@ -595,6 +612,8 @@ module idir_tb;
     next_fill_valid = 0;
     next_fill_data = '0;
     apply_inputs();
+    if (scan_first)
+      scan_shift(80);
     edges(12);
     checks_on = 1;
     edges(38);
@@ -2289,15 +2308,28 @@ module idir_tb;
   endtask
 
   // rst_n after a failed BIST run
-  // The macro model sticks one cell of the instance that +stuck_macro names, so March C- fails on that macro.
-  function automatic int stuck_fail_bit(string name);
+  // The macro model sticks one cell of each instance that +stuck_macro lists, so March C- fails on those
+  // macros. The run lists one macro in every bank, because a partition that drops its fail bits is seen only
+  // when one of its own macros fails.
+  function automatic bit stuck_fail_bits(string names, output logic [39:0] mask);
+    string name;
+    int first;
     int bank;
     int macro;
-    if ($sscanf(name, "u_bank%d.u_tag%d", bank, macro) == 2)
-      return 8 * bank + macro;
-    if ($sscanf(name, "u_bank%d.u_presence%d", bank, macro) == 2)
-      return 8 * bank + 4 + macro;
-    return -1;
+    mask = '0;
+    first = 0;
+    for (int last = 0; last <= names.len(); last++)
+      if (last == names.len() || names[last] == ",") begin
+        name = names.substr(first, last - 1);
+        first = last + 1;
+        if ($sscanf(name, "u_bank%d.u_tag%d", bank, macro) == 2 && bank < BANKS && macro < WAY_PAIRS)
+          mask[8 * bank + macro] = 1'b1;
+        else if ($sscanf(name, "u_bank%d.u_presence%d", bank, macro) == 2 && bank < BANKS && macro < WAY_PAIRS)
+          mask[8 * bank + 4 + macro] = 1'b1;
+        else
+          return 0;
+      end
+    return 1;
   endfunction
 
   // BIST_STATUS captured at the given rising edge of tck after the reset reaches the clk logic.
@@ -2325,17 +2357,14 @@ module idir_tb;
   endtask
 
   task automatic test_bist_reset();
-    string name;
-    int fail_bit;
+    string names;
     logic [39:0] expected;
     logic [40:0] run_status;
     logic [40:0] status;
-    if (!$value$plusargs("stuck_macro=%s", name) || stuck_fail_bit(name) < 0) begin
-      board.error("BIST status after rst_n needs +stuck_macro=u_bank<b>.u_tag<m> or u_bank<b>.u_presence<m>");
+    if (!$value$plusargs("stuck_macro=%s", names) || !stuck_fail_bits(names, expected)) begin
+      board.error("BIST status after rst_n needs +stuck_macro, a list of u_bank<b>.u_tag<m> or u_bank<b>.u_presence<m>");
       return;
     end
-    fail_bit = stuck_fail_bit(name);
-    expected = 40'd1 << fail_bit;
 
     for (int edge_index = 1; edge_index <= 4; edge_index++) begin
       bist_start_level(0);
@@ -2346,7 +2375,7 @@ module idir_tb;
       bist_running = 0;
       bist_status(run_status);
       if (run_status[40] !== 1'b1 || run_status[39:0] !== expected)
-        board.error($sformatf("BIST with %s stuck read done %b fail %h, expected done 1 fail %h", name, run_status[40],
+        board.error($sformatf("BIST with %s stuck read done %b fail %h, expected done 1 fail %h", names, run_status[40],
                               run_status[39:0], expected));
 
       capture_after_reset(edge_index, status);
@@ -2379,7 +2408,8 @@ module idir_tb;
     random_percent = 0;
     garbage_acks = 0;
     $display("test %s seed %0d period %0.3f ns", test, seed, period_ns);
-    start_up();
+    // the TAP reset run starts from a scan shift
+    start_up(test == "reset_tap");
     case (test)
       "workload": test_workload();
       "quarter": test_quarter();
