@@ -274,6 +274,76 @@ flips. An own request more than 12 cycles later must then find the word clean. C
 forward the flipped word to the next lookup (on the tag path, or on both paths), or that flip the next
 write again, fail that run with probes that no round explains, and the RTL passes it.
 
+Fail bits of every partition
+----------------------------
+
+The top's draw on this RTL left four survivors (8, 16, 30 and 105), and coverage missed the two arms that
+keep the value of ``priority_mask`` (``rtl/idir_bank_arbiter.sv``, line 73) and of ``bist_fail_tck``
+(``rtl/idir_bist_control.sv``, line 181).
+
+Survivor 30 is bank 1's March with the reset of its ``check`` register inverted, which only a fault in one
+of bank 1's own macros shows. ``+test=reset_clk`` had a stuck cell in bank 2 alone. The macro model now
+takes a list of instances in ``+stuck_macro``, separated by commas, and the run sticks bit 0 of set 0x5a in
+one macro of every bank: tag macro 1 of bank 0, presence macro 2 of bank 1, presence macro 1 of bank 2 and
+tag macro 3 of bank 3. Each of the four BIST runs of the phase must then read fail 0008204002, and the
+run's traffic uses none of those sets. A copy of the RTL with the mutation in bank 1 alone fails the run:
+
+.. code-block:: text
+
+   rst_n after a failed BIST run: capture at tck edge 1 reads done 1 fail 0008200002
+   BENCH FAIL 4 errors, first: BIST with u_bank0.u_tag1,u_bank1.u_presence2,u_bank2.u_presence1,u_bank3.u_tag3
+   stuck read done 1 fail 0008200002, expected done 1 fail 0008204002
+
+The two arms are taken only while ``scan_en`` holds every clock gate open. ``+test=reset_tap`` now starts
+with 80 cycles of scan shift, with random ``scan_in`` and both resets high, before the resets of its
+start-up. The rest of the run then checks the block as it comes out of those resets. The run also passes
+from all-one and random initial states (``+verilator+rand+reset+1`` and ``+2``, three seeds), as gatesim
+starts it.
+
+Survivors 8, 16 and 105 remain, for the reasons given under Mutants above. Copies of the RTL with each of
+them applied by hand pass all twelve runs. In the copies, the mutated ``finish`` of 8 is high outside
+``STATE_RUN`` at 1,378 sequence-clock edges of ``+test=bist`` and 4 of ``+test=reset_clk``, and every time
+``fail`` already holds the value that it loads. Bank 0's sweep request stands without the March enable
+for 54 to 106 cycles of every run, always with banks 1 to 3 not ready and the bank ports closed. At most 35
+pending slots are in use in any bank (banks 1 and 2 in ``+test=ordering``), and slots 35 to 39 are never
+allocated in any run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - top, all modules
+     - 27 of 30
+     - 28 of 30
+   * - top, control logic
+     - 19 of 20
+     - 19 of 20
+   * - top, branches
+     - 318 of 320
+     - 320 of 320
+   * - top, lines
+     - 738 of 738
+     - 738 of 738
+   * - partition, all modules
+     - 29 of 30
+     - 29 of 30
+   * - partition, control logic
+     - 20 of 20
+     - 20 of 20
+   * - partition, lines and branches
+     - 374 of 374 and 135 of 135
+     - 374 of 374 and 135 of 135
+   * - twelve runs, top (``rtl_simulation_s``)
+     - 6.1 s
+     - 6.6 s
+
+The figures come from ``signoff run signoff/idir.toml --only lock,design,bench,coverage,mutants -j 4`` and
+the same for ``signoff/idir_bank.toml``, on the bench before and after this change. The simulated time of
+every run is unchanged. One run repeated on a loaded machine took 0.7 to 1.4 s with either bench, so the
+difference in run time is noise.
+
 Not checked
 -----------
 
@@ -285,3 +355,9 @@ whose partition files differ from the current ones only by those changes.
 The faulty macro model of the third set and its two copies of the RTL were built outside ``signoff`` in
 the same way. The model reads one bit wrong at one address, and it was run only with ``+test=bist`` on the
 command's mutant bench of this draw. Coverage was not run again with the third set.
+
+The scan shift at the start of ``+test=reset_tap`` has not been run in gatesim, because no netlist was
+built with this bench. The probe queues' fail bits (``fail[39:32]``) are still never set. The register-file
+model has no fault, and a stuck probe-queue entry would corrupt the run's own probes, because the queues
+carry traffic in every run. The hand-mutated copies of survivors 8, 16, 30 and 105 were built outside
+``signoff`` with Verilator at ``-O0`` and carried each change in the named instance only.
