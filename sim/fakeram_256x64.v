@@ -14,13 +14,19 @@ module fakeram_256x64 (
   reg [7:0]  stuck_address;
   string     path;
   string     names;
-  string     name;
+  string     segment;
   integer    address;
   integer    first;
+  integer    start;
+  integer    from;
+  integer    found;
+  bit        matched;
 
-  // Bit 0 of word +stuck_address reads 1 in every instance whose path contains one of the names that
-  // +stuck_macro lists, separated by commas, so that a bench can make memory BIST fail. With neither
-  // plusarg the model is fault free.
+  // Bit 0 of word +stuck_address reads 1 in every instance whose path matches one of the names that
+  // +stuck_macro lists, separated by commas, so that a bench can make memory BIST fail. A name matches when
+  // its dot-separated segments occur in the path in order, each as a substring, because a flattened
+  // netlist escapes and prefixes instance names (u_bank2.u_presence1 is u_bank2.\u_u_presence1.u_ram there).
+  // With neither plusarg the model is fault free.
   initial begin
     stuck = 1'b0;
     stuck_address = 8'd0;
@@ -30,11 +36,24 @@ module fakeram_256x64 (
       first = 0;
       for (int last = 0; last <= names.len(); last++)
         if (last == names.len() || names[last] == ",") begin
-          name = names.substr(first, last - 1);
-          if (name.len() > 0)
-            for (int i = 0; i + name.len() <= path.len(); i++)
-              if (path.substr(i, i + name.len() - 1) == name)
-                stuck = 1'b1;
+          matched = last > first;
+          from = 0;
+          start = first;
+          for (int i = first; i <= last; i++)
+            if (i == last || names[i] == ".") begin
+              segment = names.substr(start, i - 1);
+              found = -1;
+              for (int j = from; found < 0 && j + segment.len() <= path.len(); j++)
+                if (path.substr(j, j + segment.len() - 1) == segment)
+                  found = j;
+              if (found < 0)
+                matched = 1'b0;
+              else
+                from = found + segment.len();
+              start = i + 1;
+            end
+          if (matched)
+            stuck = 1'b1;
           first = last + 1;
         end
     end
