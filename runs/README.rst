@@ -337,11 +337,26 @@ the flow in ``flow/``. Overflow is that of global routing and DRC that of the de
      - partition one ECO repair round (10 endpoints); every partition stage the same in both clones
      - `release_1_0_1.rst`_
 
+   * - release select by bank and BIST fail bits kept through ``rst_n`` (commit ``99ce56f``), top laid out
+       again at ``0066c76`` on the unchanged partition
+     - both
+     - partition ``signoff run --release`` passes (29 checks); top through its ECO stage's first repair round,
+       second round running, not signed off
+     - partition +7.4 ps at SS in sign-off; top +3.1 ps at global route, -16.6 ps on the route's extraction
+       and +0.7 ps after the first ECO round (flow's estimates)
+     - 0
+     - partition +7.8 ps (FF) in sign-off; top +0.3 ps (FF) after the first ECO round (flow's estimate)
+     - 0
+     - 0 after route and after the first ECO round
+     - top 12,392 cells synthesized (530 more), 8,128 mirrored
+     - `release_select_and_bist_status.rst`_
+
 .. _closure_fifth_pass.rst: closure_fifth_pass.rst
 .. _closure_sixth_pass.rst: closure_sixth_pass.rst
 .. _closure_seventh_pass.rst: closure_seventh_pass.rst
 .. _release_1_0.rst: release_1_0.rst
 .. _release_1_0_1.rst: release_1_0_1.rst
+.. _release_select_and_bist_status.rst: release_select_and_bist_status.rst
 .. _partition_floorplan.rst: partition_floorplan.rst
 .. _closure_fourth_pass.rst: closure_fourth_pass.rst
 .. _partition_third_pass.rst: partition_third_pass.rst

@@ -22,26 +22,35 @@ The top's layout differs slightly from the one in the [seventh pass](runs/closur
 because from the same clock tree the tree stage's mirroring step mirrored one cell fewer in that run. Its setup at SS is +0.7 ps and its hold at least +4.2 ps, and flat timing of the die passes
 in every mode and corner.
 
-Every target below is met but one of the project's own: the top keeps 4.2 ps of hold at FF, below the 5 ps
-margin that the project keeps at each level for flat timing (the seventh pass kept 6.8 ps). It is listed in
-`signoff/pending` and open in release 1.0.
+In release 1.0 every target below was met but one of the project's own: the top kept 4.2 ps of hold at FF,
+below the 5 ps margin that the project keeps at each level for flat timing (the seventh pass kept 6.8 ps).
+It is listed in `signoff/pending` and open in release 1.0.
 
-Release 1.0.1 is in progress ([record](runs/release_1_0_1.rst)). The two tops of release 1.0 came from the
+Release 1.0.1 is not declared ([record](runs/release_1_0_1.rst)). The two tops of release 1.0 came from the
 mirroring step, whose result late in the tree stage's session varied from run to run, and not from the
 checkout's path. Mirroring now runs in a session of its own, the route and ECO stages rebuild pin access
 before they write a database, the ECO stage repairs in rounds until its own extraction meets the margins,
 both levels tighten only their port paths for the distance between the flow's reference register and
 sign-off's, and the die's port budgets count from the top level's registers in flat timing as in the top's
 sign-off. At commit `82e365d`, two clean clones at different paths gave byte-identical partition databases,
-netlist, SPEF, GDS and views at every stage, and the same top through the route stage; the partition
-signs off with `--release` at setup +7.4 ps and hold +19.1, +11.6 and +7.8 ps at SS, TT and FF. The top
-has not yet been through its ECO stage and sign-off at that commit, so the figures below are still those
-of release 1.0.
+netlist, SPEF, GDS and views at every stage, and the same top through the route stage.
 
-The RTL was frozen at commit `8cc3dcb`. One change followed, for a reason from the power report: commit
-`7624a05` gates the probe-queue register files' clocks by their enables, because their sixteen 25 fF
-clock pins switched in every cycle at every load and held the top's quarter-load ratio at 40.7%. Later RTL
-changes need a reason from a report, a review or a failing test.
+The top's RTL changed at commit `99ce56f` (below), so the top of release 1.0 is no longer the top of this
+RTL. At commit `0066c76` the partition came out the same as at `82e365d` and signs off with `--release` at
+setup +7.4 ps and hold +19.1, +11.6 and +7.8 ps at SS, TT and FF. The new top has been built through its
+ECO stage's second repair round and has not been signed off: it is not signed off at this commit, and the
+top's figures in the table below are those of release 1.0's layout, of the RTL before `99ce56f`
+([record](runs/release_select_and_bist_status.rst)).
+
+The RTL was frozen at commit `8cc3dcb`. Two changes followed. Commit `7624a05`, for a reason from the power
+report, gates the probe-queue register files' clocks by their enables, because their sixteen 25 fF clock
+pins switched in every cycle at every load and held the top's quarter-load ratio at 40.7%. Commit `99ce56f`,
+for two bench runs that failed, gives each bank its own round-robin pointer in the ownership table's
+release select, so that a ready own round is passed by at most 31 of its bank's other own rounds, and
+keeps the BIST fail bits through `rst_n`, so that `BIST_STATUS` never reads done 1 with a failed run's
+fail bits cleared ([record](runs/release_select_and_bist_status.rst)). The top was laid out again from
+synthesis for it, and the partition is unchanged. Later RTL changes need a reason from a report, a review
+or a failing test.
 
 ## Targets
 
@@ -49,6 +58,7 @@ changes need a reason from a report, a review or a failing test.
 |---|---|---|---|---|
 | lookup, request port to probe, uncontended | at most 7 cycles | 6 | bench `+test=latency` | closed |
 | request interval per bank, full load | at most 2.0 cycles | 2.000 | bench `+test=workload` | closed |
+| whole sign-off of the top of the current RTL | SIGNOFF PASS | not run: the top of `0066c76` was in its ECO stage's second repair round (setup +0.7 ps, hold +10.8, +9.2 and +0.3 ps at SS, TT and FF on round 1's extraction, flow's estimate) | `make layout` at `0066c76` | open |
 | setup and hold, func and shift, SS, TT and FF, extracted | no negative slack | partition setup +7.1 ps, hold +8.0 ps; top setup +0.7 ps, hold +4.2 ps (estimates, typical-only SRAM views) | `signoff run --release` at both levels on the release build | closed |
 | hold margin kept for flat timing (project's own) | 5 ps at every corner | partition +15.7, +11.1 and +8.0 ps at SS, TT and FF; top +10.2, +8.2 and +4.2 ps | `signoff run --release` at both levels on the release build | open at the top's FF corner (0.8 ps short; seventh pass +6.8 ps) |
 | flat timing of the die, every mode and corner | no negative slack | setup +0.7 ps at SS in `func`; hold +6.9, +8.2 and +4.2 ps at SS, TT and FF in `func`; `shift` passes | `scripts/flat_timing.sh` in `make signoff` on the release build, with the port reference then taken over the whole die | closed |
@@ -64,8 +74,8 @@ changes need a reason from a report, a review or a failing test.
 | four-state run, no unknown control output after reset | none | 0 on the final netlists of both levels | `scripts/four_state.py --netlist` | closed |
 | idle check | no macro enable high or toggling in the idle window | 0 of 48 on the final netlists | `scripts/idle_check.py --netlist` | closed |
 | scan shift through every chain | all 40 chains | 40 of 40, the longest 449 flops | `scripts/scan_shift.py idir` on the final netlists | closed |
-| line and branch coverage | at least 90% | top 99.7% lines, 99.0% branches; partition 99.5%, 99.3% | `--only coverage`, both sign-off runs | closed |
-| mutants caught | 85% of all, 70% of control | top 26 of 30 and 19 of 20, partition 29 of 30 and 20 of 20 | `--only mutants` | closed |
+| line and branch coverage | at least 90% | top 100% lines (738), 100% branches (320); partition 100% (374), 100% (135) | top: `--only coverage` with the bench of `1f6c102`; partition: `signoff run --release` at `0066c76` | closed |
+| mutants caught | 85% of all, 70% of control | top 28 of 30 and 19 of 20, partition 29 of 30 and 20 of 20 | top: `--only mutants` with the bench of `1f6c102`; partition: `signoff run --release` at `0066c76` | closed |
 
 Figures that rest on the typical-only SRAM views (timing through the macros, power and IR) are estimates.
 `signoff/pending` lists what is still open: the top's hold margin at FF, and databases that differ from
