@@ -340,15 +340,14 @@ the flow in ``flow/``. Overflow is that of global routing and DRC that of the de
    * - release select by bank and BIST fail bits kept through ``rst_n`` (commit ``99ce56f``), top laid out
        again at ``0066c76`` on the unchanged partition
      - both
-     - partition ``signoff run --release`` passes (29 checks); top through its ECO stage's first repair round,
-       second round running, not signed off
-     - partition +7.4 ps at SS in sign-off; top +3.1 ps at global route, -16.6 ps on the route's extraction
-       and +0.7 ps after the first ECO round (flow's estimates)
+     - GDS; partition ``signoff run --release`` passes (29 checks); top's whole run fails ``clocks`` alone
+       (port skew 86.8 ps at SS), flat timing passes
+     - partition +7.4 ps, top +4.2 ps at SS in sign-off; flat +3.6 ps
      - 0
-     - partition +7.8 ps (FF) in sign-off; top +0.3 ps (FF) after the first ECO round (flow's estimate)
+     - partition +7.8 ps (FF); top +8.2 ps (FF), +9.2 ps (TT), +10.8 ps (SS) in sign-off; flat +7.8 ps (FF)
      - 0
-     - 0 after route and after the first ECO round
-     - top 12,392 cells synthesized (530 more), 8,128 mirrored
+     - 0; sign-off's DRC and LVS pass at both levels
+     - top 12,380 cells synthesized, 3,051.8 um2; three ECO rounds
      - `release_select_and_bist_status.rst`_
 
 .. _closure_fifth_pass.rst: closure_fifth_pass.rst

@@ -327,3 +327,9 @@ Open
   from it. With one ECO repair round a level, the build takes about 5 hours on this machine.
 * Each ECO route stops once on ``DRT-1231`` and routes again, as described above.
 * ``signoff/pending`` keeps the top's hold margin open until then.
+
+The top at ``82e365d`` was not finished: its RTL changed at ``99ce56f``, and the top of ``0066c76``, built
+with the scripts of this record, keeps 8.2 ps of hold or more at every corner in sign-off and 7.8 ps in flat
+timing, but fails on port skew (`release_select_and_bist_status.rst`_).
+
+.. _release_select_and_bist_status.rst: release_select_and_bist_status.rst

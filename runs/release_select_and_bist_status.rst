@@ -123,7 +123,60 @@ between the flow's reference register and the registers' mean, against 12.3 ps o
 How much of the setup miss comes from that tightening was not traced. None of the three ECO routes stopped
 on ``DRT-1231``.
 
-SIGNOFF
+``signoff run signoff/idir.toml -j 11`` on this build gave SIGNOFF FAIL with 28 checks passed and one
+failed, ``clocks``. ``scripts/flat_timing.sh`` passed:
+
+.. code-block:: text
+
+   fail port_skew/func/SS/clk: 0.086815 ns (at most 0.05555), u_ownership_table.g_entry[24].entry_successor[0]
+   $_DFFE_PP_/CLK at 0.3113, mean 0.3981; 172 of 1125 port registers over
+   fail port_skew/func/TT/clk: 0.061179 ns (at most 0.05555), ... 6 of 1125 port registers over
+   SIGNOFF FAIL idir (not signed off): 28 passed; failed: clocks
+   slow func: worst setup slack 3.6 ps, worst hold slack 10.8 ps, ok
+   fast func: worst setup slack 266.8 ps, worst hold slack 7.8 ps, ok
+
+The tree stage had already read the spread (``cts: slow mean arrival 407.1 ps, port registers within 87.3
+ps of it``). Its balance of port registers ran its eight rounds and was still adding buffers at the end
+(``a buffer on 114 early clock nets`` in round 7, 155 in round 8, after 0 to 68 in rounds 1 to 6). Why
+the last rounds grew has not been traced, and the top was not built again in this session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 build (``1aac9d1``)
+     - ``0066c76``, new top RTL
+   * - top synthesized cells
+     - 11,862
+     - 12,380
+   * - top standard-cell area in sign-off
+     - 2,679.1 um2
+     - 3,051.8 um2
+   * - top wire length in sign-off
+     - 350,059 um
+     - 400,703 um
+   * - top setup at SS in sign-off
+     - +0.7 ps
+     - +4.2 ps (``u_ownership_table.link_valid`` into the release gate's enable)
+   * - top hold at SS, TT and FF in sign-off
+     - +10.2, +8.2 and +4.2 ps
+     - +10.8, +9.2 and +8.2 ps
+   * - flat timing, func, setup at SS and hold at SS, TT and FF
+     - +0.7 ps; +6.9, +8.2 and +4.2 ps
+     - +3.6 ps; +10.8, +9.2 and +7.8 ps
+   * - top port skew, clk, at SS
+     - within 55.5 ps (passed)
+     - 86.8 ps (fails)
+   * - top coverage, lines and branches
+     - 99.7% and 99.0%
+     - 100% and 100%
+   * - top mutants, all and control
+     - 26 of 30 and 19 of 20
+     - 28 of 30 and 19 of 20
+
+The sign-off figures were not recorded in ``runs/signoff.csv``, because the run failed, and the project's
+other checks (scan shift, SLVT share, power ratios, idle check, channels, summed IR and four-state) were
+not run on this build. Figures that rest on the typical-only SRAM views are estimates.
 
 Not checked
 -----------
