@@ -271,6 +271,66 @@ proc port_registers {} {
   }
   return $registers
 }
+# A delay buffer up a late port register's branch can also feed a trunk. The
+# builder pads trunks with chains of them: on the top of 0066c76 the nearest
+# delay buffer of a late ownership-table port register was, round after
+# round, a link of a ten-buffer chain ahead of two leaf buffers with 1,000
+# other registers. Each removal moved all of them about 15 ps earlier, the
+# next round buffered them again from the first round's mean, and after both
+# balances the table's registers stood 140 to 180 ps earlier than after the
+# tree, its port registers up to 87 ps ahead of the die's mean. At the top a
+# delay buffer therefore goes only where every register under it stays
+# within 15 ps of the mean without it, and one whose branch holds or lies
+# under another one chosen in the round waits for the next round.
+proc clock_sinks {cell} {
+  set sinks {}
+  set cells [list $cell]
+  while {[llength $cells]} {
+    set cells [lassign $cells cell]
+    foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+      foreach load [get_pins -of_objects [get_nets -of_objects $out] -filter "direction == input"] {
+        set next [get_cells -of_objects $load]
+        if {[regexp {^(BUF|INV|ICG)} [get_property $next ref_name]]} {
+          lappend cells $next
+        } else {
+          lappend sinks [get_full_name $load]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+proc slow_arrival {pin} {
+  dict get [lindex [dict values [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]] 0] slow
+}
+proc removable_delay_buffers {candidates arrivals means} {
+  set offsets {}
+  dict for {pin corners} $arrivals {
+    dict set offsets [get_full_name $pin] [expr {[dict get $corners slow] - [dict get $means slow]}]
+  }
+  set taken {}
+  set kept {}
+  foreach name [lsort [dict keys $candidates]] {
+    set cell [get_cells -of_objects [get_pins $name/Y]]
+    set delay [expr {[slow_arrival [get_pins $name/Y]] - [slow_arrival [get_pins $name/A]]}]
+    set sinks [clock_sinks $cell]
+    set ok 1
+    foreach sink $sinks {
+      if {[dict exists $taken $sink]
+          || ([dict exists $offsets $sink] && [dict get $offsets $sink] - $delay < -15e-12)} {
+        set ok 0
+        break
+      }
+    }
+    if {$ok} {
+      foreach sink $sinks {
+        dict set taken $sink 1
+      }
+      dict set kept $name 1
+    }
+  }
+  return $kept
+}
 proc balance_port_registers {block all} {
   set port_registers [port_registers]
   for {set round 0} {$round < 8} {incr round} {
@@ -310,6 +370,9 @@ proc balance_port_registers {block all} {
           set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]]
         }
       }
+    }
+    if {$all} {
+      set late [removable_delay_buffers $late $arrivals $means]
     }
     if {![dict size $early] && ![dict size $late]} {
       break
