@@ -350,12 +350,27 @@ the flow in ``flow/``. Overflow is that of global routing and DRC that of the de
      - top 12,380 cells synthesized, 3,051.8 um2; three ECO rounds
      - `release_select_and_bist_status.rst`_
 
+   * - top's tree balance removes a delay buffer only where no register under it turns early (commit
+       ``050897a``), top again from its tree stage on the placement of ``0066c76``
+     - ``idir``
+     - ECO round 3 (stopped on ``RSZ-0074``); round 2's database finished in a scratch folder and timed by
+       sign-off: port skew passes (53.4 ps at SS)
+     - -2.6 ps at SS in sign-off, on round 2's database
+     - -4.1 ps
+     - +8.2 ps (FF), +13.6 ps (TT), +16.9 ps (SS) in sign-off, on round 2's database
+     - 0
+     - 0 after each ECO route
+     - 19,219 cells after round 2 (flow's count); two checkouts gave the same databases from the tree stage
+       through ECO round 2
+     - `top_port_skew.rst`_
+
 .. _closure_fifth_pass.rst: closure_fifth_pass.rst
 .. _closure_sixth_pass.rst: closure_sixth_pass.rst
 .. _closure_seventh_pass.rst: closure_seventh_pass.rst
 .. _release_1_0.rst: release_1_0.rst
 .. _release_1_0_1.rst: release_1_0_1.rst
 .. _release_select_and_bist_status.rst: release_select_and_bist_status.rst
+.. _top_port_skew.rst: top_port_skew.rst
 .. _partition_floorplan.rst: partition_floorplan.rst
 .. _closure_fourth_pass.rst: closure_fourth_pass.rst
 .. _partition_third_pass.rst: partition_third_pass.rst
@@ -375,9 +390,9 @@ Layout pictures: ``idir_placed.png`` (placement, depth 24), ``idir_bank_placed.p
 ``idir_bank_routed.png`` (the partition's fourth pass, placed and routed, the same layout as its build at
 ``e2a4b28``), ``ir_idir_bank_VDD.png`` and
 ``ir_idir_bank_VSS.png`` (its static IR drop at full load), ``idir_routed.png`` and ``idir_small.png`` (the top of
-release 1.0 after its ECO stage), ``ir_idir_VDD.png`` and ``ir_idir_VSS.png`` (its static IR drop at full
-load, from the release's sign-off run) and
-``idir_congestion.png`` (its global-route usage). The top's outline in the two depth-24 placement
+``0066c76`` after its ECO stage), ``idir_congestion.png`` (its global-route usage), ``ir_idir_VDD.png``
+and ``ir_idir_VSS.png`` (the static IR drop of release 1.0's top at full load, from the release's
+sign-off run). The top's outline in the two depth-24 placement
 rows was first given as 394.308 x 206.820 um. The floorplan rule on the depth-24 partition (158.652 x
 99.900 um) gives 398.412 x 207.900 um, a spine of 81.108 um and a channel of 8.100 um, as the floorplan log
 of the later runs shows. The unknown control outputs of the netlist four-state run are traced in

@@ -137,8 +137,8 @@ failed, ``clocks``. ``scripts/flat_timing.sh`` passed:
 
 The tree stage had already read the spread (``cts: slow mean arrival 407.1 ps, port registers within 87.3
 ps of it``). Its balance of port registers ran its eight rounds and was still adding buffers at the end
-(``a buffer on 114 early clock nets`` in round 7, 155 in round 8, after 0 to 68 in rounds 1 to 6). Why
-the last rounds grew has not been traced, and the top was not built again in this session.
+(``a buffer on 114 early clock nets`` in round 7, 155 in round 8, after 0 to 68 in rounds 1 to 6). The
+cause, traced later, is in `Port skew of the top's clk registers <top_port_skew.rst>`_.
 
 .. list-table::
    :header-rows: 1
