@@ -410,11 +410,14 @@ that cycle. Chaining by set orders every round of a set, so a set probe is behin
 set and every later round of the set is behind it. Rounds of different lines in one set are ordered as a
 side effect. Acks clear mask bits, up to eight a cycle. An entry releases when its mask is empty and it has
 no predecessor. At most one entry releases a cycle, and an own entry is a candidate only while its bank's
-grant register is free. Each bank has a round-robin pointer for its own entries, which moves past each own
-release of that bank, and the other entries share one pointer, which moves past each of their releases. The
-lowest-numbered candidate at or above its pointer releases, or the lowest-numbered candidate when there is
-none. A bank's own releases therefore follow its pointer whatever the other banks do, and an own entry that
-is a candidate is passed by at most 31 other own releases of its bank. An own entry's release loads
+grant register is free. The entries fall into five classes, the own entries of each bank and the other
+entries. A round-robin pointer over the classes chooses the first class with a candidate at or after it and
+then moves past that class. Each class has a round-robin pointer over the entries, which moves past each of
+its releases, and the chosen class releases its lowest-numbered candidate at or above that pointer, or its
+lowest-numbered candidate when there is none. A class that keeps a candidate is chosen within five releases,
+and an own entry that is a candidate is passed by at most 31 other own releases of its bank. Before each of
+those, and before its own release, its bank's grant register must be free again and at most four releases of
+other classes come first. An own entry's release loads
 ``bank_grant_*`` for its bank and drives ``release_*`` to its partition in the same cycle. Back-invalidation
 and set-probe entries release silently. Every own request allocates an entry, even with no holders, so it
 gets exactly one grant and its slot exactly one release.
@@ -770,8 +773,16 @@ because it stays open while done is held.
      - reset, ``allocate``, ``link_valid``, or ``entry_free`` or ``free_entry`` unequal to the free search
    * - ownership table
      - ``u_release_gate``
-     - ``valid``, ``releasing``, ``releasing_onehot``, ``release_priority``
+     - ``valid``, ``releasing``, ``releasing_onehot``, ``last_release``, ``class_priority``
      - reset, ``allocate``, ``releasing`` or an eligible entry
+   * - ownership table
+     - ``g_own_priority[b].u_own_priority_gate``
+     - ``own_priority`` of bank b
+     - reset or an own release of bank b in the cycle after its select
+   * - ownership table
+     - ``u_other_priority_gate``
+     - ``other_priority``
+     - reset or a release of another entry in the cycle after its select
    * - ownership table
      - ``u_ack_gate``
      - ``ack_valid_port``, ``ack_entry_port``

@@ -71,7 +71,8 @@ module idir_ownership_table
   logic [ENTRIES-1:0]                   link_match;
   logic                                 link_found;
 
-  // release select
+  // release select, by class (each bank's own entries, then the other entries) and by entry
+  localparam int CLASSES = BANKS + 1;
   logic [BANKS-1:0]                     grant_reserved;
   logic [ENTRIES-1:0]                   grant_busy;
   logic [ENTRIES-1:0]                   eligible;
@@ -80,9 +81,17 @@ module idir_ownership_table
   logic [ENTRIES-1:0]                   other_priority;
   logic [ENTRIES-1:0]                   other_current;
   logic [ENTRIES-1:0]                   release_priority;
-  logic [ENTRIES-1:0]                   release_masked;
-  logic [ENTRIES-1:0]                   release_candidates;
+  logic [CLASSES-1:0][ENTRIES-1:0]      class_eligible;
+  logic [CLASSES-1:0][ENTRIES-1:0]      class_masked;
+  logic [CLASSES-1:0][ENTRIES-1:0]      class_candidates;
+  logic [CLASSES-1:0][ENTRIES-1:0]      class_following;
+  logic [CLASSES-1:0]                   class_ready;
+  logic [CLASSES-1:0]                   class_priority;
+  logic [CLASSES-1:0]                   class_choice;
+  logic [CLASSES-1:0]                   class_passed;
+  logic [CLASSES-1:0]                   class_chosen;
   logic [ENTRIES-1:0]                   release_onehot;
+  logic [ENTRIES-1:0]                   release_following;
   logic                                 release_clk;
 
   // release, one cycle after the select
@@ -227,22 +236,49 @@ module idir_ownership_table
     end
   end
 
-  // round robin, own entries by their bank's pointer and other entries by a pointer of their own
-  // An own entry is a candidate only while its bank's grant register is free, so a pointer shared with
-  // the other banks would come back to it from anywhere and could pass it on every turn. The pointers
-  // follow the releases a cycle late from last_release. Own entries cannot release in their bank's release
-  // cycle, but other entries can, so their pointer is bypassed in that cycle.
+  // round robin among the classes, then within the chosen class
+  // The classes are each bank's own entries and the other entries. An own entry is a candidate only while
+  // its bank's grant register is free, so the banks' candidacies come and go, and a choice among entries
+  // alone lets banks that release in turns pass another bank's round on every cycle. Each class's pointer
+  // over the entries follows its releases a cycle late from last_release. Own entries cannot release in
+  // their bank's release cycle, but other entries can, so their pointer is bypassed in that cycle.
   assign other_current = releasing && !released_own ? last_release : other_priority;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       release_priority[i] = own[i] ? own_priority[bank[i]][i] : other_current[i];
+      for (int c = 0; c < CLASSES; c++) begin
+        class_eligible[c][i] = eligible[i] && (own[i] ? c == int'(bank[i]) : c == BANKS);
+      end
     end
   end
 
-  assign release_masked = eligible & release_priority;
-  assign release_candidates = release_masked != '0 ? release_masked : eligible;
-  assign release_onehot = release_candidates & ~(prefix_or(release_candidates) << 1);
+  for (genvar c = 0; c < CLASSES; c++) begin : g_class
+    assign class_masked[c] = class_eligible[c] & release_priority;
+    assign class_candidates[c] = class_masked[c] != '0 ? class_masked[c] : class_eligible[c];
+    assign class_following[c] = prefix_or(class_candidates[c]) << 1;
+    assign class_ready[c] = class_eligible[c] != '0;
+  end
+
+  assign class_choice = (class_ready & class_priority) != '0 ? class_ready & class_priority : class_ready;
+
+  always_comb begin
+    class_passed = '0;
+    for (int c = 1; c < CLASSES; c++) begin
+      class_passed[c] = class_passed[c-1] | class_choice[c-1];
+    end
+  end
+
+  assign class_chosen = class_choice & ~class_passed;
+
+  always_comb begin
+    release_onehot = '0;
+    release_following = '0;
+    for (int c = 0; c < CLASSES; c++) begin
+      release_onehot = release_onehot | (class_candidates[c] & ~class_following[c] & {ENTRIES{class_chosen[c]}});
+      release_following = release_following | (class_following[c] & {ENTRIES{class_chosen[c]}});
+    end
+  end
 
   // release clock, shared with the valid bits
   idir_clock_gate u_release_gate (
@@ -257,11 +293,14 @@ module idir_ownership_table
       releasing <= 1'b0;
       releasing_onehot <= '0;
       last_release <= '0;
+      class_priority <= '0;
     end else begin
       releasing <= eligible != '0;
       releasing_onehot <= release_onehot;
-      if (eligible != '0)
-        last_release <= prefix_or(release_candidates) << 1;
+      if (eligible != '0) begin
+        last_release <= release_following;
+        class_priority <= class_passed;
+      end
     end
   end
 
