@@ -255,7 +255,9 @@ proc func_setup_slack {} {
 # credit for the clock path that they share (30 ps at FF on the top's 290 ps);
 # raised to the mean, the top's port registers needed 3,125 hold buffers at
 # the tree stage. At the top they therefore get a buffer only when more than
-# 40 ps early, within sign-off's 55.5 ps.
+# 30 ps early. Routing widens the spread: the top of commit 050897a, balanced
+# to 40 ps, held its port registers within 41.6 ps of the mean at SS here and
+# within 53.4 ps routed, against sign-off's 55.5 ps.
 proc port_registers {} {
   set inputs {}
   foreach port [all_inputs -no_clocks] {
@@ -350,7 +352,7 @@ proc balance_port_registers {block all} {
       }
       set offset [expr {[dict get $corners slow] - [dict get $means slow]}]
       set net [get_full_name [get_nets -of_objects $pin]]
-      if {$offset < ($all && $port ? -40e-12 : -15e-12)} {
+      if {$offset < ($all && $port ? -30e-12 : -15e-12)} {
         dict lappend early $net $pin
       } elseif {$port && $offset > 15e-12} {
         # the nearest delay buffer up the branch
