@@ -58,6 +58,7 @@ package idir_core_pkg;
     int outstanding;
     int ack_delay_min;
     int ack_delay_max;
+    int ack_delay_limit;
     int credit_lag_max;
     bit credits_held;
     bit paused;
@@ -74,6 +75,7 @@ package idir_core_pkg;
       outstanding = 0;
       ack_delay_min = 1;
       ack_delay_max = 16;
+      ack_delay_limit = 16;
       credit_lag_max = 3;
       credits_held = 0;
       paused = 0;
@@ -163,7 +165,7 @@ package idir_core_pkg;
     function longint choose_ack_edge(longint edge_number);
       longint wanted;
       wanted = edge_number + longint'(random.range(ack_delay_min, ack_delay_max));
-      for (longint at = wanted; at <= edge_number + 16; at++)
+      for (longint at = wanted; at <= edge_number + longint'(ack_delay_limit); at++)
         if (!ack_taken.exists(at))
           return at;
       for (longint at = wanted - 1; at > edge_number; at--)
@@ -186,7 +188,7 @@ package idir_core_pkg;
       probe.round = round;
       probe.ack_edge = choose_ack_edge(edge_number);
       if (probe.ack_edge < 0)
-        failure = $sformatf("core %0d found no ack slot within 16 cycles", core);
+        failure = $sformatf("core %0d found no ack slot within %0d cycles", core, ack_delay_limit);
       ack_taken[probe.ack_edge] = 1;
       probes.push_back(probe);
     endfunction

@@ -32,6 +32,7 @@ package idir_l2_pkg;
     int next_id;
 
     int grant_ready_percent;
+    int own_limit;
     bit grant_hold;
     int grant_pulses;
 
@@ -48,6 +49,7 @@ package idir_l2_pkg;
       last_accept = 0;
       next_id = 0;
       grant_ready_percent = 100;
+      own_limit = 64;
       grant_hold = 0;
       grant_pulses = 0;
       accepted_count = 0;
@@ -116,6 +118,11 @@ package idir_l2_pkg;
         return;
       if (edge_number < last_accept + longint'(queue[0].delay) || edge_number < queue[0].at)
         return;
+
+      // own requests not yet granted
+      if (queue[0].request.op == OP_OWN && owns.size() >= own_limit)
+        return;
+
       current = queue[0].request;
       if (current.op == OP_OWN) begin
         if (!free_id(id))

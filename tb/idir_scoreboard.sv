@@ -33,6 +33,15 @@ package idir_scoreboard_pkg;
       return expected == '0 ? accepted : last_ack + 1;
     endfunction
 
+    // cycle of the last ack at the core port, or of acceptance for a round without probes
+    function longint acks_cycle();
+      return expected == '0 ? accepted : last_ack;
+    endfunction
+
+    function longint grant_wait();
+      return granted_at - acks_cycle();
+    endfunction
+
     function longint end_edge();
       if (!ended())
         return -1;
@@ -76,6 +85,14 @@ package idir_scoreboard_pkg;
     round_record most_passed;
     round_record longest_wait;
 
+    // own grant waits in cycles, bounded per bank, or only reported with a bound of -1
+    bit timing_waits;
+    int wait_bound [BANKS];
+    int waits_timed [BANKS];
+    int waits_over [BANKS];
+    int waits_contended [BANKS];
+    round_record worst_wait [BANKS];
+
     function new(longint unsigned seed);
       for (int b = 0; b < BANKS; b++)
         banks[b] = new(b);
@@ -87,6 +104,7 @@ package idir_scoreboard_pkg;
       grants_seen = 0;
       max_rounds_open = 0;
       grant_bound = -1;
+      timing_waits = 0;
     endfunction
 
     function void error(string text);
@@ -241,6 +259,8 @@ package idir_scoreboard_pkg;
       record.granted_at = edge_now;
       if (grant_bound >= 0)
         count_grant(bank, record);
+      if (timing_waits)
+        time_grant(bank, record);
       record.granted = 1;
       owns[bank].delete(id);
       if (!banks[bank].release_own(id))
@@ -309,6 +329,51 @@ package idir_scoreboard_pkg;
         $display("%s: longest wait %0d cycles after ready, id %0d of %s (entry %0d), behind %0d other own grants", what,
                  longest_wait.granted_at - longest_wait.ready, longest_wait.round.id, describe(longest_wait),
                  longest_wait.entry, longest_wait.passed);
+    endfunction
+
+    function void start_waits();
+      timing_waits = 1;
+      foreach (wait_bound[b]) begin
+        wait_bound[b] = -1;
+        waits_timed[b] = 0;
+        waits_over[b] = 0;
+        waits_contended[b] = 0;
+        worst_wait[b] = null;
+      end
+    endfunction
+
+    // A grant counts as contended while another bank still has own rounds waiting for their grants.
+    function void time_grant(int bank, round_record record);
+      string from;
+      waits_timed[bank]++;
+      foreach (owns[b])
+        if (b != bank && owns[b].size() > 0) begin
+          waits_contended[bank]++;
+          break;
+        end
+      if (worst_wait[bank] == null || record.grant_wait() > worst_wait[bank].grant_wait())
+        worst_wait[bank] = record;
+      if (wait_bound[bank] >= 0 && record.grant_wait() > wait_bound[bank]) begin
+        from = record.expected == '0 ? "acceptance" : "last ack";
+        waits_over[bank]++;
+        error($sformatf("grant id %0d of %s (entry %0d) came %0d cycles after its %s at edge %0d (at most %0d)",
+                        record.round.id, describe(record), record.entry, record.grant_wait(), from,
+                        record.acks_cycle(), wait_bound[bank]));
+      end
+    endfunction
+
+    function void report_waits(string what);
+      if (!timing_waits)
+        return;
+      foreach (worst_wait[b]) begin
+        string bound;
+        bound = wait_bound[b] < 0 ? "not bounded" : $sformatf("%0d over %0d cycles", waits_over[b], wait_bound[b]);
+        $display("%s: bank %0d, %0d own rounds (%0d contended), %s", what, b, waits_timed[b], waits_contended[b], bound);
+        if (worst_wait[b] != null)
+          $display("%s: bank %0d worst wait %0d cycles, id %0d line %h (entry %0d), last ack at edge %0d, grant at edge %0d",
+                   what, b, worst_wait[b].grant_wait(), worst_wait[b].round.id, worst_wait[b].round.line,
+                   worst_wait[b].entry, worst_wait[b].acks_cycle(), worst_wait[b].granted_at);
+      end
     endfunction
 
     // the directory was reset or ran BIST and forgot everything

@@ -16,6 +16,11 @@ module idir_tb;
   localparam int BURST_LINES = 1920;
   localparam int OWN_GRANT_BOUND = 33;
 
+  localparam int LIGHT_BANK = 2;
+  localparam int LIGHT_LINES = 600;
+  // 4 cycles from an ack at the port to its grant, and at most four other classes release first
+  localparam int LIGHT_GRANT_BOUND = 16;
+
   real period_ns;
   string test;
   longint unsigned seed;
@@ -2245,22 +2250,25 @@ module idir_tb;
     return address(32'h10000 + index, (index / 8) % 256);
   endfunction
 
+  // empty directory, then the fills, line i of bank b held by core (i + b) mod 8
+  task automatic fill_from_empty(string what, bit light, output longint start);
+    drain(5000);
+    reset_directory(6);
+    wait_dir_ready_level(1, 2000, what);
+    start = edge_count;
+    for (int b = 0; b < BANKS; b++)
+      for (int i = 0; i < (light ? light_lines(b) : BURST_LINES); i++)
+        push(b, OP_FILL, (i + b) % CORES, 0, light ? light_line(i) : burst_line(i));
+    drain(20000);
+    settle_queues();
+  endtask
+
   task automatic own_burst(int percent, longint unsigned burst_seed);
     longint start;
     longint first_own [BANKS];
     $display("own burst at %0d%% grant ready, seed %0d", percent, burst_seed);
     edge_limit = edge_count + 80000;
-
-    // empty directory, then the fills
-    drain(5000);
-    reset_directory(6);
-    wait_dir_ready_level(1, 2000, "before the own burst");
-    start = edge_count;
-    for (int b = 0; b < BANKS; b++)
-      for (int i = 0; i < BURST_LINES; i++)
-        push(b, OP_FILL, (i + b) % CORES, 0, burst_line(i));
-    drain(20000);
-    settle_queues();
+    fill_from_empty("before the own burst", 0, start);
 
     // owns, acked 1 to 16 cycles after the probe with the credit
     // the phase draws from its own seed, so that it repeats alone with +grant_percent and +seed
@@ -2305,6 +2313,60 @@ module idir_tb;
       own_burst(80, 91);
       own_burst(90, 291);
     end
+  endtask
+
+  // light bank
+  // Banks 0, 1 and 3 own 1,920 lines each as fast as their ports take them, which keeps the release stage
+  // busy in every cycle. Bank 2 owns 600 lines with at most one round in the table, so its rounds must not
+  // wait for the other banks' traffic to stop. Every line is held by one core.
+  function automatic logic [35:0] light_line(int index);
+    return address(32'h20000 + index, index % 256);
+  endfunction
+
+  function automatic int light_lines(int bank);
+    return bank == LIGHT_BANK ? LIGHT_LINES : BURST_LINES;
+  endfunction
+
+  task automatic test_light_bank();
+    longint start;
+    $display("light bank: bank %0d owns one line at a time beside three busy banks", LIGHT_BANK);
+    edge_limit = edge_count + 60000;
+    fill_from_empty("before the light bank run", 1, start);
+
+    // owns, acked 1 to 12 cycles after the probe, credits up to 4 cycles after the ack
+    // The busy banks take one grant every third cycle at most, so their rounds queue behind their own bank's
+    // grants. They are held to OWN_GRANT_BOUND other grants of their bank, and their waits are only reported.
+    foreach (board.cores[c]) begin
+      board.cores[c].random = new(seed * 16 + 64'(BANKS + c));
+      board.cores[c].ack_delay_limit = 12;
+      board.cores[c].credit_lag_max = 4;
+    end
+    ack_delay(1, 12);
+    l2[LIGHT_BANK].own_limit = 1;
+    board.start_fairness(OWN_GRANT_BOUND);
+    board.start_waits();
+    board.wait_bound[LIGHT_BANK] = LIGHT_GRANT_BOUND;
+    for (int b = 0; b < BANKS; b++)
+      for (int i = 0; i < light_lines(b); i++)
+        push(b, OP_OWN, 0, 0, light_line(i));
+    drain(40000);
+
+    board.report_fairness("light bank");
+    board.report_waits("light bank");
+    foreach (l2[b])
+      if (board.waits_timed[b] != light_lines(b))
+        board.error($sformatf("bank %0d: %0d own grants timed, expected %0d", b, board.waits_timed[b], light_lines(b)));
+    if (board.waits_contended[LIGHT_BANK] == 0)
+      board.error($sformatf("bank %0d got no grant while the other banks had own rounds waiting", LIGHT_BANK));
+    board.grant_bound = -1;
+    board.timing_waits = 0;
+    l2[LIGHT_BANK].own_limit = 64;
+    foreach (board.cores[c]) begin
+      board.cores[c].ack_delay_limit = 16;
+      board.cores[c].credit_lag_max = 3;
+    end
+    ack_delay(1, 16);
+    $display("light bank: %0d cycles", edge_count - start);
   endtask
 
   // rst_n after a failed BIST run
@@ -2429,8 +2491,10 @@ module idir_tb;
       "ordering": begin
         test_ordering();
         test_own_burst();
+        test_light_bank();
       end
       "own_burst": test_own_burst();
+      "light_bank": test_light_bank();
       default: bench_fail($sformatf("unknown test %s", test));
     endcase
     drain(5000);
