@@ -426,10 +426,49 @@ set repair_headroom 3.0
 set hold_target [expr {$hold_margin + $repair_headroom}]
 puts "eco: hold repaired to [format %.1f $hold_target] ps"
 set short_hold [hold_endpoints $hold_target]
+
+# The repair builds the trees of the nets on a failing path from their global
+# routes, which the incremental router takes from the database's guides. On
+# the third round of the top at commit 050897a the tree of net4947 reached one
+# of its 21 loads, and the repair stopped with RSZ-0074 whatever it had edited
+# before. The net named in the error is then marked changed by reconnecting
+# one of its pins, the router ends and starts again, which routes that net
+# afresh, and the repair goes on from its edits so far. The output is read back
+# from a file of its own, as for the detailed route below, and the handled
+# error is logged as retried.
+proc repair_on_routes {args} {
+  set block [ord::get_db_block]
+  for {set attempt 0} 1 {incr attempt} {
+    set repair_log $::build/logs/5_eco_${::round}_repair_$attempt.log
+    utl::redirectFileBegin $repair_log
+    set failed [catch {repair_timing {*}$args} message]
+    utl::redirectFileEnd
+    set file [open $repair_log]
+    set output [read $file]
+    close $file
+    if {!$failed} {
+      puts $output
+      return
+    }
+    if {$attempt >= 5 || ![regexp {global routes for pin '[^']+' and net '([^']+)'} $output -> name]
+        || [set net [$block findNet $name]] eq "NULL"} {
+      puts $output
+      error $message
+    }
+    regsub -all -line {^\[ERROR (RSZ-0074)\]} $output {[retried \1]} output
+    puts $output
+    puts "eco: no tree from the global route of $name, routing it again"
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+    global_route -end_incremental
+    global_route -start_incremental
+  }
+}
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_on_routes -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_target -verbose
+repair_on_routes -hold -hold_margin $hold_target -verbose
 
 # endpoints that the hold repair left
 # repair_timing reads a new buffer's net without wires, and the old net with
