@@ -31,10 +31,24 @@ $(HASH)/eco: $(BUILD)/5_route.odb $(BUILD)/5_route.spef FORCE
 
 # Each round judges the extraction of the one before and repairs while a
 # margin is short; the last one only judges.
+# A round takes about an hour at the top. A routed round is kept when a
+# stopped stage runs again on the same inputs, since its key file holds the
+# stage's hash, and the stage goes on from the first round without one.
 $(BUILD)/5_eco.odb: $(HASH)/eco
-	@rm -f $(BUILD)/5_eco.odb $(BUILD)/5_eco_*
-	@for round in 1 2 3 4; do \
+	@rm -f $(BUILD)/5_eco.odb
+	@key=$$(sha256sum < $<); kept=1; \
+	for round in 1 2 3 4; do \
+	  if [ $$kept = 1 ] && [ "$$(cat $(BUILD)/5_eco_$$round.key 2>/dev/null)" = "$$key" ] \
+	      && grep -qx routed $(BUILD)/5_eco_$$round.status; then \
+	    echo "eco: round $$round kept"; \
+	    continue; \
+	  fi; \
+	  if [ $$kept = 1 ]; then \
+	    kept=0; \
+	    for later in $$(seq $$round 4); do rm -f $(BUILD)/5_eco_$$later.*; done; \
+	  fi; \
 	  $(MAKE) --no-print-directory eco_round ECO_ROUND=$$round || exit 1; \
+	  echo "$$key" > $(BUILD)/5_eco_$$round.key; \
 	  grep -qx done $(BUILD)/5_eco_$$round.status && break; \
 	done
 	@test -f $@
