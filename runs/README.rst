@@ -364,6 +364,18 @@ the flow in ``flow/``. Overflow is that of global routing and DRC that of the de
        through ECO round 2
      - `top_port_skew.rst`_
 
+   * - release select by class (commit ``f535d11``), with the tree's 30 ps port threshold and the ECO
+       stage's retry on ``RSZ-0074``; top laid out from synthesis at ``e91c565``
+     - ``idir``
+     - detailed route (running at the time of the record)
+     - +4.4 ps at global route, after repair
+     - 0
+     - +8.1 ps at global route, after repair
+     - 0
+     - 2 in the fourteenth iteration, in the ownership table's clock-gate row
+     - 14,729 cells synthesized; two checkouts the same through global route
+     - `release_select_classes.rst`_
+
 .. _closure_fifth_pass.rst: closure_fifth_pass.rst
 .. _closure_sixth_pass.rst: closure_sixth_pass.rst
 .. _closure_seventh_pass.rst: closure_seventh_pass.rst
@@ -371,6 +383,7 @@ the flow in ``flow/``. Overflow is that of global routing and DRC that of the de
 .. _release_1_0_1.rst: release_1_0_1.rst
 .. _release_select_and_bist_status.rst: release_select_and_bist_status.rst
 .. _top_port_skew.rst: top_port_skew.rst
+.. _release_select_classes.rst: release_select_classes.rst
 .. _partition_floorplan.rst: partition_floorplan.rst
 .. _closure_fourth_pass.rst: closure_fourth_pass.rst
 .. _partition_third_pass.rst: partition_third_pass.rst

@@ -436,16 +436,20 @@ set short_hold [hold_endpoints $hold_target]
 # afresh, and the repair goes on from its edits so far. The output is read back
 # from a file of its own, as for the detailed route below, and the handled
 # error is logged as retried.
+proc logged_run {log command} {
+  utl::redirectFileBegin $log
+  set failed [catch {uplevel 1 $command} message]
+  utl::redirectFileEnd
+  set file [open $log]
+  set output [read $file]
+  close $file
+  return [list $failed $message $output]
+}
 proc repair_on_routes {args} {
   set block [ord::get_db_block]
   for {set attempt 0} 1 {incr attempt} {
-    set repair_log $::build/logs/5_eco_${::round}_repair_$attempt.log
-    utl::redirectFileBegin $repair_log
-    set failed [catch {repair_timing {*}$args} message]
-    utl::redirectFileEnd
-    set file [open $repair_log]
-    set output [read $file]
-    close $file
+    lassign [logged_run $::build/logs/5_eco_${::round}_repair_$attempt.log [list repair_timing {*}$args]] \
+      failed message output
     if {!$failed} {
       puts $output
       return
@@ -570,14 +574,9 @@ global_route -end_incremental -congestion_report_file $build/5_eco_congestion.rp
 # is logged with the handled error marked as retried.
 set attempts 0
 while 1 {
-  set route_log $build/logs/5_eco_${round}_route_$attempts.log
-  utl::redirectFileBegin $route_log
-  set failed [catch {detailed_route -output_drc $build/5_eco_drc.rpt -output_maze $build/5_eco_maze.log \
-                       -droute_end_iter 20 -verbose 1} message]
-  utl::redirectFileEnd
-  set file [open $route_log]
-  set output [read $file]
-  close $file
+  lassign [logged_run $build/logs/5_eco_${round}_route_$attempts.log \
+             {detailed_route -output_drc $build/5_eco_drc.rpt -output_maze $build/5_eco_maze.log \
+                -droute_end_iter 20 -verbose 1}] failed message output
   if {!$failed} {
     puts $output
     break

@@ -1,0 +1,120 @@
+Release select by class, and the top laid out for it
+====================================================
+
+The per-bank pointers of commit ``99ce56f`` kept each bank's own releases in round-robin order, but
+nothing rotated among the banks, and a lightly loaded bank's ready round could wait until the other banks'
+own traffic stopped. Commit ``f535d11`` chooses a class first. This record gives the cause, the fix, the
+bench runs before and after, three changes to the flow, and the top's new layout as far as it has run.
+
+Cause
+-----
+
+Each entry's priority bit came from its class's pointer (``own_priority[bank]`` for an own entry,
+``other_current`` for the others), and the winner was the lowest-numbered entry among all eligible entries
+at or above their own class's pointer, or the lowest-numbered eligible entry when there was none. New
+rounds take the lowest free entry, so a bank's new round often lies below its bank's pointer. It could then
+win only in a cycle in which no eligible entry of any class stood at or above its pointer. With three banks
+in an own-only burst, each releasing one round in three cycles because of its grant register, one of them
+always had such an entry.
+
+Fix
+---
+
+The entries fall into five classes, each bank's own entries and the other entries. A round-robin pointer
+over the classes (``class_priority``, loaded at the select from the classes below the winner) chooses the
+first class with a candidate, and the chosen class releases by its own pointer as before. The five
+within-class searches run side by side with the class choice, so the select path gains only the final
+AND-OR of the five results. A class that keeps a candidate is chosen within five releases. The
+specification's section on the bank arbiter and ownership table states the bound.
+
+Bench
+-----
+
+``+test=light_bank``, now the last part of ``+test=ordering``: banks 0, 1 and 3 own 1,920 lines each as
+fast as their ports take the requests, bank 2 owns 600 lines with one round at a time in the table, cores
+acknowledge 1 to 12 cycles after each probe, and every bank takes each grant at once. Each own grant is
+timed from its round's last ack. Bank 2 must be granted within 16 cycles, and the busy banks' rounds are
+held to the own burst's bound of 33 other grants of their bank. On the RTL before the fix (``2a4658a``'s
+bench):
+
+.. code-block:: text
+
+   ERROR ... edge 10390: grant id 32 of own round of bank 2 line 0008008082 holders 000040 (entry 13)
+   came 5059 cycles after its last ack at edge 5331 (at most 16)
+   light bank: bank 2, 600 own rounds (32 contended), 3 over 16 cycles
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst wait after the last ack
+     - RTL of ``99ce56f``
+     - RTL of ``f535d11``
+   * - bank 2 (one round at a time)
+     - 5,059 cycles, 3 rounds over 16
+     - 6 cycles
+   * - banks 0, 1 and 3
+     - 29, 32 and 31 cycles
+     - 29, 32 and 29 cycles
+   * - bank 2's grants while the other banks are busy
+     - 32 of 600
+     - 295 of 600
+
+With the fix the own bursts at 70, 80 and 90% grant ready pass with at most 13, 11 and 11 other grants of
+a round's bank ahead of it, and the longest waits after ready are 56, 48 and 48 cycles. ``signoff run
+signoff/idir.toml --only lock,design,bench,coverage,mutants`` at ``f535d11`` (before the new test):
+every item passes, the bench 16 of 16.
+
+Flow
+----
+
+Three changes went in before the new layout's stages that they touch:
+
+- Tree stage (``e91c565``): a top port register more than 30 ps early gets a buffer (40 ps before). On the
+  top of ``050897a`` routing widened the port registers' spread from 41.6 ps at the tree stage to 53.4 ps
+  at SS, 2.1 ps inside sign-off's 55.5 ps.
+- ECO stage (``30ec66c``): a setup or hold repair that stops with ``RSZ-0074`` routes the named net again
+  and resumes. On a copy of round 2's database of ``050897a``, a retry after restarting the incremental
+  router, a retry with the net ``dont_touch`` and a move list without buffering all stopped again on
+  ``net4947``, whose tree from its global route reached one of its 21 loads. Reconnecting one of its pins,
+  which marks it changed, and restarting the router routed it afresh, and the repair then ended with no
+  setup violation (+0.04 ps on that net's new route estimate) and hold +8.15 ps against its 8.0 ps target.
+- ECO stage (``79445f3``): a routed round is kept when the stage runs again on the same inputs.
+
+Layout
+------
+
+The top was built from synthesis with 8 threads at ``e91c565`` (the RTL of ``f535d11``), on the unchanged
+partition. Its stages after routing run on the scripts of the commit that adds this record. A second checkout at another path
+ran the same stages beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure (flow's own timing, port paths tightened)
+   * - synthesis
+     - 14,729 cells (12,392 at ``0066c76``), the increase in the ownership table's release select
+   * - tree stage
+     - balance in 3 and 2 rounds; port registers within 28.7 and 14.6 ps of the mean at SS and FF (mean
+       396.1 ps at SS); partition registers 5.4 ps after the top's mean at SS with one source buffer;
+       after repair setup +0.1 ps and hold +2.7 ps, 240 hold buffers
+   * - global route, after repair
+     - setup +4.4 ps, hold +8.1 ps, no overflow (24.5% usage)
+   * - detailed route
+     - 14,667 violations after the first iteration, 5 after the eleventh, 2 in the fourteenth
+   * - checkouts compared
+     - the same ``1_synth.v``, ``3_3_place.odb``, ``4_cts.odb`` (``71a832b2``) and ``5_1_grt.odb``
+       (``517c912c``), and the same violation counts in detailed route
+
+The detailed route's last violations lie in one spot of the ownership table, at about x 165 to 176 um and
+y 106 to 110 um, where signal and clock wires of the entries' clock gates (``g_entry[*].entry_clk`` and
+their tree nets) break spacing to the VDD and VSS vias of the M2 to M5 stacks, on M3 and M4. A count of
+cell area in 5 um bins of ``4_cts.odb`` puts the die's densest bins there: 92% at x 170 to 175 um, y 105
+to 110 um, with 21 clock cells, and 81 to 87% along the same row from x 165 to 200 um. The previous top
+(``0066c76``) routed to no violation with 2,337 fewer synthesized cells.
+
+Not run
+-------
+
+At the time of this record the ECO stage, the finish, the top's sign-off, flat timing of the die and the
+project's checks have not run on this layout, and the checkouts have not been compared past global route.

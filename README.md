@@ -35,29 +35,25 @@ sign-off's, and the die's port budgets count from the top level's registers in f
 sign-off. At commit `82e365d`, two clean clones at different paths gave byte-identical partition databases,
 netlist, SPEF, GDS and views at every stage, and the same top through the route stage.
 
-The top's RTL changed at commit `99ce56f` (below), and the top was laid out again at commit `0066c76`. The
-partition came out the same as at `82e365d` and signs off with `--release` at setup +7.4 ps and hold
-+19.1, +11.6 and +7.8 ps at SS, TT and FF. That top's whole sign-off run read setup +4.2 ps and hold
-+10.8, +9.2 and +8.2 ps, and flat timing of the die passed, but it failed `clocks`: its clk port registers
-spread up to 86.8 ps from their mean arrival at SS, where 55.5 ps is allowed
-([record](runs/release_select_and_bist_status.rst)). The cause was in the tree stage's balance of port
-registers, which removed delay buffers that fed most of the ownership table; commit `050897a` removes a
-delay buffer only where no register under it turns early ([record](runs/top_port_skew.rst)). The top built
-again from its tree stage with that fix has no layout yet: its ECO stage stops in round 3 with `RSZ-0074`
-inside the setup repair. On round 2's database, finished in a scratch folder, sign-off's port skew passes
-at every corner (53.4 ps at SS) and setup misses by 2.6 ps at SS. The top of the current RTL is therefore
-not signed off (`signoff/pending`, `top_layout`). The top's rows in the table below give the build of
-`0066c76` where they name it, and release 1.0's layout, of the RTL before `99ce56f`, elsewhere.
+The top's RTL has changed since release 1.0 (below), and the top of the current RTL is not signed off
+(`signoff/pending`, `top_layout`). Its layout from synthesis at commit `e91c565` has reached detailed
+routing, and its ECO stage, finish and sign-off have not run ([record](runs/release_select_classes.rst)).
+The last top with a whole sign-off run, that of commit `0066c76` on the RTL of `99ce56f`, failed `clocks`
+alone ([record](runs/release_select_and_bist_status.rst), [port skew](runs/top_port_skew.rst)). The
+partition is unchanged since `82e365d` and signs off with `--release` at setup +7.4 ps and hold +19.1,
++11.6 and +7.8 ps at SS, TT and FF. The top's rows in the table below give the build of `0066c76` where
+they name it, and release 1.0's layout elsewhere.
 
-The RTL was frozen at commit `8cc3dcb`. Two changes followed. Commit `7624a05`, for a reason from the power
-report, gates the probe-queue register files' clocks by their enables, because their sixteen 25 fF clock
-pins switched in every cycle at every load and held the top's quarter-load ratio at 40.7%. Commit `99ce56f`,
-for two bench runs that failed, gives each bank its own round-robin pointer in the ownership table's
-release select, so that a ready own round is passed by at most 31 of its bank's other own rounds, and
-keeps the BIST fail bits through `rst_n`, so that `BIST_STATUS` never reads done 1 with a failed run's
-fail bits cleared ([record](runs/release_select_and_bist_status.rst)). The top was laid out again from
-synthesis for it, and the partition is unchanged. Later RTL changes need a reason from a report, a review
-or a failing test.
+The RTL was frozen at commit `8cc3dcb`. Three changes followed, each for a failing report or test. Commit
+`7624a05` gates the probe-queue register files' clocks by their enables, because their sixteen 25 fF clock
+pins switched in every cycle at every load and held the top's quarter-load ratio at 40.7%. Commit `99ce56f`
+keeps the BIST fail bits through `rst_n`, so that `BIST_STATUS` never reads done 1 with a failed run's fail
+bits cleared. Commit `f535d11` releases the ownership table's entries round-robin first among five classes,
+each bank's own entries and the other entries, and then within the chosen class, so that a ready own round
+waits at most a bound set by the release rate, the entries and the banks
+([record](runs/release_select_classes.rst)). The top is laid out again from synthesis for these changes, so
+no ECO script or metal patch exists for them. Later RTL changes need a reason from a report, a review or a
+failing test.
 
 ## Targets
 
@@ -65,7 +61,7 @@ or a failing test.
 |---|---|---|---|---|
 | lookup, request port to probe, uncontended | at most 7 cycles | 6 | bench `+test=latency` | closed |
 | request interval per bank, full load | at most 2.0 cycles | 2.000 | bench `+test=workload` | closed |
-| whole sign-off of the top of the current RTL | SIGNOFF PASS | not run at `050897a`: the ECO stage stops in round 3 (`RSZ-0074`); on round 2's database, finished in a scratch folder, port skew 53.4, 37.0 and 28.7 ps at SS, TT and FF (limit 55.5 ps) and setup -2.6 ps at SS (`--only parasitics,slack,clocks,electrical`). The build of `0066c76` failed `clocks` alone (86.8 ps at SS), with setup +4.2 ps, hold +10.8, +9.2 and +8.2 ps, and flat timing setup +3.6 ps, hold +10.8, +9.2 and +7.8 ps (estimates, typical-only SRAM views) | `signoff run signoff/idir.toml`, `scripts/flat_timing.sh` | open (no top layout at `050897a`) |
+| whole sign-off of the top of the current RTL | SIGNOFF PASS | not run: the layout of `e91c565` has reached detailed routing (2 violations left in its fourteenth iteration at the time of the record). The build of `0066c76` failed `clocks` alone (86.8 ps at SS), with setup +4.2 ps, hold +10.8, +9.2 and +8.2 ps, and flat timing setup +3.6 ps, hold +10.8, +9.2 and +7.8 ps (estimates, typical-only SRAM views) | `signoff run signoff/idir.toml`, `scripts/flat_timing.sh` | open (no top layout of the current RTL) |
 | setup and hold, func and shift, SS, TT and FF, extracted | no negative slack | partition setup +7.1 ps, hold +8.0 ps; top setup +0.7 ps, hold +4.2 ps (estimates, typical-only SRAM views) | `signoff run --release` at both levels on the release build | closed |
 | hold margin kept for flat timing (project's own) | 5 ps at every corner | partition +15.7, +11.1 and +8.0 ps at SS, TT and FF; top +10.2, +8.2 and +4.2 ps | `signoff run --release` at both levels on the release build; the top of `0066c76` keeps +10.8, +9.2 and +8.2 ps in its sign-off run | missed in release 1.0 at the top's FF corner (0.8 ps short); met in the build of `0066c76` |
 | flat timing of the die, every mode and corner | no negative slack | setup +0.7 ps at SS in `func`; hold +6.9, +8.2 and +4.2 ps at SS, TT and FF in `func`; `shift` passes | `scripts/flat_timing.sh` in `make signoff` on the release build, with the port reference then taken over the whole die | closed |
@@ -85,8 +81,8 @@ or a failing test.
 | mutants caught | 85% of all, 70% of control | top 28 of 30 and 19 of 20, partition 29 of 30 and 20 of 20 | top: `--only mutants` with the bench of `1f6c102`; partition: `signoff run --release` at `0066c76` | closed |
 
 Figures that rest on the typical-only SRAM views (timing through the macros, power and IR) are estimates.
-`signoff/pending` lists what is still open: the top's layout at `050897a`, whose ECO stage stops in
-round 3, and the comparison of the top's last stages between two checkouts.
+`signoff/pending` lists what is still open: the top's layout of the current RTL, and the comparison of
+the top's last stages between two checkouts.
 
 ## Using it
 
