@@ -367,12 +367,12 @@ the flow in ``flow/``. Overflow is that of global routing and DRC that of the de
    * - release select by class (commit ``f535d11``), with the tree's 30 ps port threshold and the ECO
        stage's retry on ``RSZ-0074``; top laid out from synthesis at ``e91c565``
      - ``idir``
-     - detailed route (running at the time of the record)
+     - ECO round 1 (running at the time of the record)
      - +4.4 ps at global route, after repair
      - 0
      - +8.1 ps at global route, after repair
      - 0
-     - 2 in the fourteenth iteration, in the ownership table's clock-gate row
+     - 1 after the route's twentieth iteration, in the ownership table's clock-gate row
      - 14,729 cells synthesized; two checkouts the same through global route
      - `release_select_classes.rst`_
 

@@ -101,7 +101,9 @@ ran the same stages beside it.
    * - global route, after repair
      - setup +4.4 ps, hold +8.1 ps, no overflow (24.5% usage)
    * - detailed route
-     - 14,667 violations after the first iteration, 5 after the eleventh, 2 in the fourteenth
+     - 14,667 violations after the first iteration, 5 after the eleventh, 1 after the twentieth and last
+       (M4 spacing between VSS and ``clknet_0_u_ownership_table.g_entry[19].entry_clk`` at x 171.0 um,
+       y 109.1 um); 215 minutes in all, the last nine iterations mostly on one thread
    * - checkouts compared
      - the same ``1_synth.v``, ``3_3_place.odb``, ``4_cts.odb`` (``71a832b2``) and ``5_1_grt.odb``
        (``517c912c``), and the same violation counts in detailed route
@@ -111,10 +113,17 @@ y 106 to 110 um, where signal and clock wires of the entries' clock gates (``g_e
 their tree nets) break spacing to the VDD and VSS vias of the M2 to M5 stacks, on M3 and M4. A count of
 cell area in 5 um bins of ``4_cts.odb`` puts the die's densest bins there: 92% at x 170 to 175 um, y 105
 to 110 um, with 21 clock cells, and 81 to 87% along the same row from x 165 to 200 um. The previous top
-(``0066c76``) routed to no violation with 2,337 fewer synthesized cells.
+(``0066c76``) routed to no violation with 2,337 fewer synthesized cells. The cells in that row are not the
+new select logic. Between x 165 and 180 um and y 105 and 111 um, ``4_cts.odb`` holds 118 scan flops, most
+of them the entries' slot and set registers, 18 of the entries' clock gates, 78 BUFx6f and 13 BUFx4f, most
+of them the small trees that the tree builder puts behind each entry clock gate (``clkbuf_0_*`` and
+``clkbuf_1_*``, three buffers for about 20 registers), and 48 slew buffers.
 
 Not run
 -------
 
-At the time of this record the ECO stage, the finish, the top's sign-off, flat timing of the die and the
-project's checks have not run on this layout, and the checkouts have not been compared past global route.
+At the time of this record the ECO stage had started its first round. Its finish, the top's sign-off,
+flat timing of the die and the project's checks have not run on this layout, and the checkouts have not
+been compared past global route. The violation that the route left must be cleared by the ECO stage's
+route or by a scripted fix before sign-off's DRC can pass. The trees behind the entries' clock gates are
+the likely lever on the row's density, since they add three large buffers for each gate.
