@@ -367,7 +367,7 @@ the flow in ``flow/``. Overflow is that of global routing and DRC that of the de
    * - release select by class (commit ``f535d11``), with the tree's 30 ps port threshold and the ECO
        stage's retry on ``RSZ-0074``; top laid out from synthesis at ``e91c565``
      - ``idir``
-     - ECO round 1 (running at the time of the record)
+     - ECO round 1 (stopped in its detailed route at 15,404 violations)
      - +4.4 ps at global route, after repair
      - 0
      - +8.1 ps at global route, after repair

@@ -104,6 +104,12 @@ ran the same stages beside it.
      - 14,667 violations after the first iteration, 5 after the eleventh, 1 after the twentieth and last
        (M4 spacing between VSS and ``clknet_0_u_ownership_table.g_entry[19].entry_clk`` at x 171.0 um,
        y 109.1 um); 215 minutes in all, the last nine iterations mostly on one thread
+   * - ECO round 1, on the route's extraction
+     - setup -49.6 ps (157 endpoints, worst at ``u_queue3``'s register file write data) and hold -2.7 ps at
+       FF; repaired to +0.3 ps and +8.1 ps on estimated wires (98 resizes, 13 pin swaps, 31 hold buffers;
+       on the clock, 8 drivers sized up, 7 buffers, and a buffer behind each of 16 macro clock gates), 424 nets to route again; one ``DRT-1231`` retry; the
+       detailed route read 15,404 violations after its first iteration (1,348 in the first ECO round of
+       ``0066c76``) and was stopped there
    * - checkouts compared
      - the same ``1_synth.v``, ``3_3_place.odb``, ``4_cts.odb`` (``71a832b2``) and ``5_1_grt.odb``
        (``517c912c``), and the same violation counts in detailed route
@@ -122,7 +128,8 @@ of them the small trees that the tree builder puts behind each entry clock gate 
 Not run
 -------
 
-At the time of this record the ECO stage had started its first round. Its finish, the top's sign-off,
+The ECO stage was stopped in its first round's detailed route, which at the route stage's pace in the
+dense row would have run for hours. Its finish, the top's sign-off,
 flat timing of the die and the project's checks have not run on this layout, and the checkouts have not
 been compared past global route. The violation that the route left must be cleared by the ECO stage's
 route or by a scripted fix before sign-off's DRC can pass. The trees behind the entries' clock gates are
