@@ -373,7 +373,7 @@ the flow in ``flow/``. Overflow is that of global routing and DRC that of the de
      - +8.1 ps at global route, after repair
      - 0
      - 1 after the route's twentieth iteration, in the ownership table's clock-gate row
-     - 14,729 cells synthesized; two checkouts the same through global route
+     - 14,729 cells synthesized; two checkouts the same through the route stage
      - `release_select_classes.rst`_
 
 .. _closure_fifth_pass.rst: closure_fifth_pass.rst

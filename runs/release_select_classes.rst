@@ -111,8 +111,8 @@ ran the same stages beside it.
        detailed route read 15,404 violations after its first iteration (1,348 in the first ECO round of
        ``0066c76``) and was stopped there
    * - checkouts compared
-     - the same ``1_synth.v``, ``3_3_place.odb``, ``4_cts.odb`` (``71a832b2``) and ``5_1_grt.odb``
-       (``517c912c``), and the same violation counts in detailed route
+     - the same ``1_synth.v``, ``3_3_place.odb``, ``4_cts.odb`` (``71a832b2``), ``5_1_grt.odb``
+       (``517c912c``) and ``5_route.odb`` (``042c9f45``)
 
 The detailed route's last violations lie in one spot of the ownership table, at about x 165 to 176 um and
 y 106 to 110 um, where signal and clock wires of the entries' clock gates (``g_entry[*].entry_clk`` and
@@ -131,6 +131,15 @@ Not run
 The ECO stage was stopped in its first round's detailed route, which at the route stage's pace in the
 dense row would have run for hours. Its finish, the top's sign-off,
 flat timing of the die and the project's checks have not run on this layout, and the checkouts have not
-been compared past global route. The violation that the route left must be cleared by the ECO stage's
+been compared past the route stage. The violation that the route left must be cleared by the ECO stage's
 route or by a scripted fix before sign-off's DRC can pass. The trees behind the entries' clock gates are
 the likely lever on the row's density, since they add three large buffers for each gate.
+
+One site of placement padding on each side of every cell was tried in a scratch folder through the tree
+stage. The densest bin read 74% after placement and 86% after the tree stage (71% and 92% without), and
+the tree stage's repair ended at setup +6.2 ps and hold +7.8 ps with 238 hold buffers. The padding set in
+the top's settings, before the database is read, gave the same ``3_3_place.odb`` and ``4_cts.odb`` as set
+after it. The commit that adds this paragraph puts it in ``flow/idir/settings.tcl``. Its route has not run.
+
+The second checkout's route stage gave the same ``5_route.odb`` (``042c9f45``) and DRC report, and a SPEF
+that differs only in its date line.

@@ -18,6 +18,13 @@ set max_layer M7
 # and global route, one extra iteration, and +8.4 ps setup and +8.1 ps hold
 # after repair.
 set place_density 0.60
+# The ownership table's entry registers, their clock gates and the trees
+# behind them fill one row of the spine. On the top of commit e91c565 it
+# reached 92% in 5 um bins after the tree stage (71% placed), and detailed
+# route left a violation there after 20 iterations. One site of padding on
+# each side of every cell gave 86% after the tree stage, and setup +6.2 ps and
+# hold +7.8 ps after its repair (+0.1 and +2.7 ps without).
+set_placement_padding -global -left 1 -right 1
 
 # clock tree
 # the partition's small tree, for the same reason: in idle only the part

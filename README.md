@@ -38,7 +38,8 @@ netlist, SPEF, GDS and views at every stage, and the same top through the route 
 The top's RTL has changed since release 1.0 (below), and the top of the current RTL is not signed off
 (`signoff/pending`, `top_layout`). Its layout from synthesis at commit `e91c565` is routed with one DRC
 violation left in a dense row of the ownership table, and its ECO stage was stopped in the first round's
-detailed route ([record](runs/release_select_classes.rst)).
+detailed route ([record](runs/release_select_classes.rst)). The top's settings now pad every cell by one site
+for the next layout, which lowered that row's density in a trial through the tree stage.
 The last top with a whole sign-off run, that of commit `0066c76` on the RTL of `99ce56f`, failed `clocks`
 alone ([record](runs/release_select_and_bist_status.rst), [port skew](runs/top_port_skew.rst)). The
 partition is unchanged since `82e365d` and signs off with `--release` at setup +7.4 ps and hold +19.1,
