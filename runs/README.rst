@@ -403,7 +403,9 @@ Layout pictures: ``idir_placed.png`` (placement, depth 24), ``idir_bank_placed.p
 ``idir_bank_routed.png`` (the partition's fourth pass, placed and routed, the same layout as its build at
 ``e2a4b28``), ``ir_idir_bank_VDD.png`` and
 ``ir_idir_bank_VSS.png`` (its static IR drop at full load), ``idir_routed.png`` and ``idir_small.png`` (the top of
-``0066c76`` after its ECO stage), ``idir_congestion.png`` (its global-route usage), ``ir_idir_VDD.png``
+``0066c76`` after its ECO stage), ``idir_route_e91c565.png`` (the top of ``e91c565`` after its route stage,
+drawn by ``flow/scripts/image.tcl`` with ``IMAGE_DB`` set to ``5_route.odb``), ``idir_congestion.png`` (the
+global-route usage of ``0066c76``), ``ir_idir_VDD.png``
 and ``ir_idir_VSS.png`` (the static IR drop of release 1.0's top at full load, from the release's
 sign-off run). The top's outline in the two depth-24 placement
 rows was first given as 394.308 x 206.820 um. The floorplan rule on the depth-24 partition (158.652 x

@@ -114,7 +114,7 @@ ran the same stages beside it.
      - the same ``1_synth.v``, ``3_3_place.odb``, ``4_cts.odb`` (``71a832b2``), ``5_1_grt.odb``
        (``517c912c``) and ``5_route.odb`` (``042c9f45``)
 
-The detailed route's last violations lie in one spot of the ownership table, at about x 165 to 176 um and
+The route stage's database is drawn in ``idir_route_e91c565.png``. The detailed route's last violations lie in one spot of the ownership table, at about x 165 to 176 um and
 y 106 to 110 um, where signal and clock wires of the entries' clock gates (``g_entry[*].entry_clk`` and
 their tree nets) break spacing to the VDD and VSS vias of the M2 to M5 stacks, on M3 and M4. A count of
 cell area in 5 um bins of ``4_cts.odb`` puts the die's densest bins there: 92% at x 170 to 175 um, y 105
