@@ -155,6 +155,38 @@ report_cts
 report_clock_latency -clocks clk
 report_clock_skew -setup
 
+# clock pins over the slew limit
+# The tree leaves some register clock nets over sign-off's 60 ps: on the top
+# of e91c565, at SS on estimated wires, the TAP's two leaf nets read 131 and
+# 178 ps, the top's free-running leaves 62 and 76 ps and three configuration
+# register leaves 66 to 74 ps. Each probe-queue register file's clock gates
+# drive its macro pins alone, with about 290 ps. The ECO stage used to mend
+# them on the routed database, after the timing repair: there the register
+# files' clock moved by a buffer, and a register file's write data, +30.1 ps
+# on the routed database, led that round's setup repair at -82.7 ps. Here
+# they are mended before the repair, against 48 ps at SS: a fifth in reserve,
+# as for data slew, since the entry leaves of the ownership table read 41 to
+# 43 ps here and 49 to 52 ps once routed. The ECO stage checks again at 60.
+# The partition's layout, signed off before this step, keeps its flow: its
+# ECO stage mends its two such nets.
+# The balance of the port registers below adds clock nets of its own (one
+# read 103 ps), so the check runs again after its last round.
+source [file join [file dirname [info script]] clock_slew.tcl]
+proc mend_clock_slew {limit} {
+  if {$::env(LEVEL) ne "idir"} {
+    return
+  }
+  puts "cts: [dict size [slow_clock_nets $limit]] clock nets with register clock pins and\
+    [dict size [slow_macro_gates $limit]] clock gates with macro clock pins over $limit ps"
+  repair_clock_slew $limit 20 -placement
+  buffer_macro_gates $limit
+  estimate_parasitics -placement
+  puts "cts: [dict size [slow_clock_nets $limit]] clock nets and\
+    [dict size [slow_macro_gates $limit]] clock gates left over $limit ps"
+}
+set clock_slew_limit 48
+mend_clock_slew $clock_slew_limit
+
 if {[llength $partition_pins]} {
   # partition feed
   # One buffer at the centre of the partitions' clock pins drives a buffer
@@ -450,6 +482,7 @@ detailed_placement
 # held to the mean once more.
 estimate_parasitics -placement
 balance_port_registers $block [expr {$level eq "idir"}]
+mend_clock_slew $clock_slew_limit
 detailed_placement
 check_placement -verbose
 write_db $build/4_2_repaired.odb
