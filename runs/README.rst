@@ -376,6 +376,18 @@ the flow in ``flow/``. Overflow is that of global routing and DRC that of the de
      - 14,729 cells synthesized; two checkouts the same through the route stage
      - `release_select_classes.rst`_
 
+   * - the same RTL on the flow of ``01d7349`` (one site of placement padding, clock slew mended in the
+       tree stage); top laid out from the synthesis of ``e91c565``
+     - ``idir``
+     - ECO round 1 (stopped in its setup repair on ``RSZ-0074``)
+     - +2.2 ps at global route, after repair
+     - 0
+     - +8.1 ps at global route, after repair
+     - 0
+     - 2 after the route's twentieth iteration, in the ownership table's clock-gate row
+     - 14,729 cells synthesized; two checkouts the same through the global route
+     - `release_select_classes.rst`_
+
 .. _closure_fifth_pass.rst: closure_fifth_pass.rst
 .. _closure_sixth_pass.rst: closure_sixth_pass.rst
 .. _closure_seventh_pass.rst: closure_seventh_pass.rst
@@ -403,8 +415,9 @@ Layout pictures: ``idir_placed.png`` (placement, depth 24), ``idir_bank_placed.p
 ``idir_bank_routed.png`` (the partition's fourth pass, placed and routed, the same layout as its build at
 ``e2a4b28``), ``ir_idir_bank_VDD.png`` and
 ``ir_idir_bank_VSS.png`` (its static IR drop at full load), ``idir_routed.png`` and ``idir_small.png`` (the top of
-``0066c76`` after its ECO stage), ``idir_route_e91c565.png`` (the top of ``e91c565`` after its route stage,
-drawn by ``flow/scripts/image.tcl`` with ``IMAGE_DB`` set to ``5_route.odb``), ``idir_congestion.png`` (the
+``0066c76`` after its ECO stage), ``idir_route_e91c565.png`` and ``idir_route_01d7349.png`` (the top's first and second layouts of the
+current RTL after their route stages, drawn by ``flow/scripts/image.tcl`` with ``IMAGE_DB`` set to
+``5_route.odb``), ``idir_congestion.png`` (the
 global-route usage of ``0066c76``), ``ir_idir_VDD.png``
 and ``ir_idir_VSS.png`` (the static IR drop of release 1.0's top at full load, from the release's
 sign-off run). The top's outline in the two depth-24 placement

@@ -4,7 +4,7 @@ Release select by class, and the top laid out for it
 The per-bank pointers of commit ``99ce56f`` kept each bank's own releases in round-robin order, but
 nothing rotated among the banks, and a lightly loaded bank's ready round could wait until the other banks'
 own traffic stopped. Commit ``f535d11`` chooses a class first. This record gives the cause, the fix, the
-bench runs before and after, three changes to the flow, and the top's new layout as far as it has run.
+bench runs before and after, the changes to the flow, and the top's two layouts as far as they have run.
 
 Cause
 -----
@@ -80,8 +80,8 @@ Three changes went in before the new layout's stages that they touch:
   setup violation (+0.04 ps on that net's new route estimate) and hold +8.15 ps against its 8.0 ps target.
 - ECO stage (``79445f3``): a routed round is kept when the stage runs again on the same inputs.
 
-Layout
-------
+First layout
+------------
 
 The top was built from synthesis with 8 threads at ``e91c565`` (the RTL of ``f535d11``), on the unchanged
 partition. Its stages after routing run on the scripts of the commit that adds this record. A second checkout at another path
@@ -125,21 +125,108 @@ of them the entries' slot and set registers, 18 of the entries' clock gates, 78 
 of them the small trees that the tree builder puts behind each entry clock gate (``clkbuf_0_*`` and
 ``clkbuf_1_*``, three buffers for about 20 registers), and 48 slew buffers.
 
-Not run
--------
+Padding and the first layout's remaining steps
+----------------------------------------------
 
-The ECO stage was stopped in its first round's detailed route, which at the route stage's pace in the
-dense row would have run for hours. Its finish, the top's sign-off,
-flat timing of the die and the project's checks have not run on this layout, and the checkouts have not
-been compared past the route stage. The violation that the route left must be cleared by the ECO stage's
-route or by a scripted fix before sign-off's DRC can pass. The trees behind the entries' clock gates are
-the likely lever on the row's density, since they add three large buffers for each gate.
+The first layout's ECO stage was stopped in its first round's detailed route, which at the route stage's
+pace in the dense row would have run for hours. The trees behind the entries' clock gates are the likely
+lever on the row's density, since they add three large buffers for each gate.
 
 One site of placement padding on each side of every cell was tried in a scratch folder through the tree
 stage. The densest bin read 74% after placement and 86% after the tree stage (71% and 92% without), and
 the tree stage's repair ended at setup +6.2 ps and hold +7.8 ps with 238 hold buffers. The padding set in
 the top's settings, before the database is read, gave the same ``3_3_place.odb`` and ``4_cts.odb`` as set
-after it. The commit that adds this paragraph puts it in ``flow/idir/settings.tcl``. Its route has not run.
+after it. Commit ``15763ec`` puts it in ``flow/idir/settings.tcl``.
 
 The second checkout's route stage gave the same ``5_route.odb`` (``042c9f45``) and DRC report, and a SPEF
 that differs only in its date line.
+
+Clock slew in the tree stage
+----------------------------
+
+The first layout's ECO round found 8 register clock nets and the 16 register-file clock gates over the
+60 ps clock-pin limit, and mended them on the routed database after its timing repair: 8 drivers sized up,
+7 buffers, and a buffer behind each gate. On the route's own extraction, read in a scratch session with
+the slow library, ``u_queue3``'s register-file write data (``wdata_in[35]``) stood at +30.1 ps. With the
+round's clock buffers in, that pin led the round's setup repair at -82.7 ps. The tree stage's own database
+(``4_cts.odb`` of the padded layout, estimated wires, SS) already held 12 register clock nets over 48 ps
+(the TAP's two leaves at 131 and 178 ps, the free-running leaves at 62 and 76 ps, configuration-register
+leaves at 66 to 74 ps, and a port-balance buffer's net at 103 ps) and all 16 register-file gates at 288 to
+295 ps, against 287 to 299 ps routed.
+
+Commit ``01d7349`` moves the ECO stage's procedures into ``flow/scripts/clock_slew.tcl`` and calls them in
+the top's tree stage, after the tree and again after the port registers' last balance, against 48 ps at
+SS. The ECO stage still checks at 60 ps. The partition's flow is unchanged: its tree stage, run again on
+that commit, gave the same ``4_cts.odb`` (``b6211fbd``), and its ECO stage the same ``5_eco.odb``
+(``eabb82be``) with the same log lines.
+
+Second layout
+-------------
+
+The top of ``01d7349``, 8 threads, from the synthesis of ``e91c565`` (the same ``1_synth.v``), with the
+padding and the tree stage's slew repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure (flow's own timing, port paths tightened)
+   * - tree stage
+     - slew: 12 clock nets and 16 macro clock gates over 48 ps, then 12 drivers sized up and 13 buffers
+       added, none left; after the balance, 2 more nets sized up. Partition registers 0.9 ps after the
+       top's mean at SS (19.2 ps at FF) with one source buffer; balance in 3 and 2 rounds. Before repair
+       setup -256.5 ps and hold -46.1 ps; after repair setup +6.5 ps and hold +5.7 ps, 239 hold buffers.
+       Port registers within 41.7 ps (SS) and 27.6 ps (FF) of the mean arrival (398.6 and 228.8 ps)
+   * - global route
+     - no overflow (24.9% usage); setup -81.5 ps and hold -3.6 ps before repair, +2.2 ps and +8.1 ps
+       after
+   * - detailed route
+     - violations after each iteration: 14,724, 4,635, 3,714, 496, 142, 74, 66, 32, 31, and 2 after
+       each of the last eleven; 4 h 11 min; 2 shorts left on M4; no antenna violation; design area
+       67,299 um2 at 83% utilization (the router's report)
+   * - ECO round 1, on the route's extraction
+     - setup -55.4 ps (55 endpoints, worst at ``u_ownership_table.releasing_onehot[20]``), hold +7.9,
+       +3.4 and +0.2 ps at SS, TT and FF; partition registers 13.5 ps before the top's mean at SS;
+       no register clock net and no macro clock gate over 60 ps. The setup repair stopped in its
+       first move with ``RSZ-0074`` on ``net4820`` (``fanout4822/Y``, 24 loads: "found route to 1 pins,
+       expected 24"); the stage's retry rerouted the net five times, each time with the same error,
+       and the stage failed
+   * - second checkout
+     - the same ``1_synth.v``, ``3_3_place.odb``, ``4_cts.odb`` (``db657c61``) and ``5_1_grt.odb``
+       (``55d2e4d2``); stopped in its detailed route to free memory for the scratch test below
+
+The port registers' spread at the tree stage grew from 28.7 ps to 41.7 ps. The latest ones are
+``bank_dir_ready`` (+42.0 ps) and ``u_reset_sync.first`` (+41.2 ps), behind two of the slew repair's new
+buffers (``clock_slew7354`` and ``clock_slew7353``) on the free-running leaves. The balance buffers early
+branches and removes delay buffers above late ones, and none lies above these. Sign-off allows 55.5 ps;
+on the first layout routing widened the early side from the tree stage's 30 ps to 41.7 ps.
+
+The last violations lie in the same spot as the first layout's: the M4 landing pads of the VDD and VSS via
+stacks at x 169.0 and 173.2 um, y 107.7 and 109.1 um, against the entry clock gates' nets
+(``g_entry[19].entry_clk`` and ``clknet_0_u_ownership_table.g_entry[16].entry_clk``). The 74 left after
+the sixth iteration were all on M2 to M4 and V3, between x 169 and 200 um and y 106 and 110 um, 45 of them
+naming an entry clock net (the router's report of that iteration).
+By the count of cell area in 5 um bins (cells without their padding), the densest bins of ``4_cts.odb`` are
+84.8% and 84.3% at x 170 to 180 um, y 105 to 110 um, with 19 and 28 BUFx6f and 6 and 7 ICGx1 (which
+of the buffers belong to the entry gates' trees was not counted on this database).
+
+The ECO stage's detailed route
+------------------------------
+
+Every net of the routed database keeps its global-route guides (22,842 of them), and the ECO stage's
+detailed route assigns tracks to all of them again. In a scratch session on the first layout's
+``5_route.odb``, with two nets' wires destroyed and nothing else changed, the router's track assignment
+covered 113,927 vertical and 88,525 horizontal wires, and its first iteration stood at 289 violations
+halfway, after 11 minutes, with 14 GB of memory; it was stopped there. By that test an ECO round on this
+top costs a detailed route through the dense row however small its repair.
+
+Not run
+-------
+
+The second layout's ECO stage, finish, the top's sign-off, flat timing of the die and the project's checks
+have not run to an end: the ECO stage's first round stopped on ``RSZ-0074``, which its retry did not
+clear on this net. The route's last violations must be cleared by the ECO stage's
+detailed route or by a scripted fix before sign-off's DRC can pass. Two levers on the entry clock row were
+not tried: fewer or smaller buffers behind the entry clock gates, and the clock nets' double-spacing rule
+in that row. The checkouts have not been compared past the global route on this commit, nor past the route
+stage on any commit of the current RTL.

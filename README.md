@@ -36,13 +36,18 @@ sign-off. At commit `82e365d`, two clean clones at different paths gave byte-ide
 netlist, SPEF, GDS and views at every stage, and the same top through the route stage.
 
 The top's RTL has changed since release 1.0 (below), and the top of the current RTL is not signed off
-(`signoff/pending`, `top_layout`). Its layout from synthesis at commit `e91c565` is routed with one DRC
-violation left in a dense row of the ownership table, and its ECO stage was stopped in the first round's
-detailed route ([record](runs/release_select_classes.rst)). The top's settings now pad every cell by one site
-for the next layout, which lowered that row's density in a trial through the tree stage.
+(`signoff/pending`, `top_layout`). Its latest layout, from the synthesis of commit `e91c565` on the flow of
+commit `01d7349`, is routed with 2 violations left (shorts on M4 between supply via pads and two
+entry clock-gate nets, in the ownership table's densest row), its ECO stage stopped in the first round's
+setup repair (`RSZ-0074` on one net, which the stage's retry did not clear), and its finish and
+sign-off have not run
+([record](runs/release_select_classes.rst)). The top's flow pads every cell by one site (commit `15763ec`)
+and, from commit `01d7349`, mends clock slew in its tree stage, before the timing repair, as well as on
+the routed database.
 The last top with a whole sign-off run, that of commit `0066c76` on the RTL of `99ce56f`, failed `clocks`
 alone ([record](runs/release_select_and_bist_status.rst), [port skew](runs/top_port_skew.rst)). The
-partition is unchanged since `82e365d` and signs off with `--release` at setup +7.4 ps and hold +19.1,
+partition is unchanged since `82e365d` (its tree and ECO stages, run again on the flow of `01d7349`, gave
+the same databases) and signs off with `--release` at setup +7.4 ps and hold +19.1,
 +11.6 and +7.8 ps at SS, TT and FF. The top's rows in the table below give the build of `0066c76` where
 they name it, and release 1.0's layout elsewhere.
 
@@ -63,7 +68,7 @@ failing test.
 |---|---|---|---|---|
 | lookup, request port to probe, uncontended | at most 7 cycles | 6 | bench `+test=latency` | closed |
 | request interval per bank, full load | at most 2.0 cycles | 2.000 | bench `+test=workload` | closed |
-| whole sign-off of the top of the current RTL | SIGNOFF PASS | not run: the layout of `e91c565` is routed with 1 violation left and its ECO stage was stopped in round 1. The build of `0066c76` failed `clocks` alone (86.8 ps at SS), with setup +4.2 ps, hold +10.8, +9.2 and +8.2 ps, and flat timing setup +3.6 ps, hold +10.8, +9.2 and +7.8 ps (estimates, typical-only SRAM views) | `signoff run signoff/idir.toml`, `scripts/flat_timing.sh` | open (no top layout of the current RTL) |
+| whole sign-off of the top of the current RTL | SIGNOFF PASS | not run: the layout of `01d7349` is routed with 2 violations left, at setup -55.4 ps and hold +0.2 ps at FF on its extraction, and its ECO stage stopped on a repair error. The build of `0066c76` failed `clocks` alone (86.8 ps at SS), with setup +4.2 ps, hold +10.8, +9.2 and +8.2 ps, and flat timing setup +3.6 ps, hold +10.8, +9.2 and +7.8 ps (estimates, typical-only SRAM views) | `signoff run signoff/idir.toml`, `scripts/flat_timing.sh` | open (no top layout of the current RTL) |
 | setup and hold, func and shift, SS, TT and FF, extracted | no negative slack | partition setup +7.1 ps, hold +8.0 ps; top setup +0.7 ps, hold +4.2 ps (estimates, typical-only SRAM views) | `signoff run --release` at both levels on the release build | closed |
 | hold margin kept for flat timing (project's own) | 5 ps at every corner | partition +15.7, +11.1 and +8.0 ps at SS, TT and FF; top +10.2, +8.2 and +4.2 ps | `signoff run --release` at both levels on the release build; the top of `0066c76` keeps +10.8, +9.2 and +8.2 ps in its sign-off run | missed in release 1.0 at the top's FF corner (0.8 ps short); met in the build of `0066c76` |
 | flat timing of the die, every mode and corner | no negative slack | setup +0.7 ps at SS in `func`; hold +6.9, +8.2 and +4.2 ps at SS, TT and FF in `func`; `shift` passes | `scripts/flat_timing.sh` in `make signoff` on the release build, with the port reference then taken over the whole die | closed |
