@@ -273,9 +273,17 @@ set short_hold [hold_endpoints $hold_target]
 # of its 21 loads, and the repair stopped with RSZ-0074 whatever it had edited
 # before. The net named in the error is then marked changed by reconnecting
 # one of its pins, the router ends and starts again, which routes that net
-# afresh, and the repair goes on from its edits so far. The output is read back
-# from a file of its own, as for the detailed route below, and the handled
-# error is logged as retried.
+# afresh, and the repair goes on from its edits so far.
+# On the first round of the top of 01d7349 the setup repair stopped on net4820
+# (fanout4822/Y, 24 loads) in its first move, after a failed rebuffering of an
+# entry register's output, and the same error came back after each of five
+# reroutes, and with dont_touch on the net and its driver (scratch run). When
+# a net fails a second time, the repair therefore runs again without its
+# buffering and buffer-removal moves, which build those trees: so it ended at
+# +0.22 ps with 63 resizes, 19 pin swaps and 5 clones (scratch run).
+# The output of each attempt is read back from a file of its own (setup and
+# hold apart), as for the detailed route below, and the handled error is
+# logged as retried.
 proc logged_run {log command} {
   utl::redirectFileBegin $log
   set failed [catch {uplevel 1 $command} message]
@@ -285,11 +293,13 @@ proc logged_run {log command} {
   close $file
   return [list $failed $message $output]
 }
-proc repair_on_routes {args} {
+proc repair_on_routes {kind args} {
   set block [ord::get_db_block]
+  set failed_nets {}
+  set moves {}
   for {set attempt 0} 1 {incr attempt} {
-    lassign [logged_run $::build/logs/5_eco_${::round}_repair_$attempt.log [list repair_timing {*}$args]] \
-      failed message output
+    lassign [logged_run $::build/logs/5_eco_${::round}_${kind}_$attempt.log \
+               [list repair_timing -$kind {*}$args {*}$moves]] failed message output
     if {!$failed} {
       puts $output
       return
@@ -301,18 +311,24 @@ proc repair_on_routes {args} {
     }
     regsub -all -line {^\[ERROR (RSZ-0074)\]} $output {[retried \1]} output
     puts $output
-    puts "eco: no tree from the global route of $name, routing it again"
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
-    global_route -end_incremental
-    global_route -start_incremental
+    if {[dict exists $failed_nets $name]} {
+      set moves {-skip_buffering -skip_buffer_removal}
+      puts "eco: no tree from the global route of $name again, $kind repair without buffering moves"
+    } else {
+      puts "eco: no tree from the global route of $name, routing it again"
+      set iterm [lindex [$net getITerms] 0]
+      $iterm disconnect
+      $iterm connect $net
+      global_route -end_incremental
+      global_route -start_incremental
+    }
+    dict set failed_nets $name 1
   }
 }
 set_case_analysis 0 [get_ports scan_en]
-repair_on_routes -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_on_routes setup -setup_margin $setup_margin -repair_tns 100 -verbose
 unset_case_analysis [get_ports scan_en]
-repair_on_routes -hold -hold_margin $hold_target -verbose
+repair_on_routes hold -hold_margin $hold_target -verbose
 
 # endpoints that the hold repair left
 # repair_timing reads a new buffer's net without wires, and the old net with
