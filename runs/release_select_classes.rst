@@ -220,12 +220,25 @@ covered 113,927 vertical and 88,525 horizontal wires, and its first iteration st
 halfway, after 11 minutes, with 14 GB of memory; it was stopped there. By that test an ECO round on this
 top costs a detailed route through the dense row however small its repair.
 
+The ECO stage's retry on ``RSZ-0074``
+-------------------------------------
+
+On a copy of round 1's inputs in a scratch folder, the error came back on ``net4820`` after each reroute,
+and also with ``dont_touch`` on the net and on its driver. The error follows a failed rebuffering of
+``u_ownership_table.g_entry[12].entry_own``'s output (``RSZ-0075``) in the repair's first move. With
+``-skip_buffering -skip_buffer_removal`` added after the second failure, the setup repair ended at
++0.22 ps (63 resizes, 19 pin swaps, 5 clones, on estimated wires for the changed nets), the hold repair
+added 10 buffers, and 241 nets were left to route again; that scratch round was stopped in its detailed
+route. Commit ``923bdc8`` makes this the stage's second retry for a net, and names each attempt's log by
+its kind, so that the hold repair's log no longer overwrites the setup repair's. The main build's ECO
+stage was started again on that commit.
+
 Not run
 -------
 
 The second layout's ECO stage, finish, the top's sign-off, flat timing of the die and the project's checks
 have not run to an end: the ECO stage's first round stopped on ``RSZ-0074``, which its retry did not
-clear on this net. The route's last violations must be cleared by the ECO stage's
+clear on this net, and its rerun on ``923bdc8`` had not ended when this record was written. The route's last violations must be cleared by the ECO stage's
 detailed route or by a scripted fix before sign-off's DRC can pass. Two levers on the entry clock row were
 not tried: fewer or smaller buffers behind the entry clock gates, and the clock nets' double-spacing rule
 in that row. The checkouts have not been compared past the global route on this commit, nor past the route

@@ -39,7 +39,8 @@ The top's RTL has changed since release 1.0 (below), and the top of the current 
 (`signoff/pending`, `top_layout`). Its latest layout, from the synthesis of commit `e91c565` on the flow of
 commit `01d7349`, is routed with 2 violations left (shorts on M4 between supply via pads and two
 entry clock-gate nets, in the ownership table's densest row), its ECO stage stopped in the first round's
-setup repair (`RSZ-0074` on one net, which the stage's retry did not clear), and its finish and
+setup repair (`RSZ-0074` on one net, which the stage's retry did not clear; commit `923bdc8` retries
+such a repair without buffering moves, and the stage's rerun on it has not ended), and its finish and
 sign-off have not run
 ([record](runs/release_select_classes.rst)). The top's flow pads every cell by one site (commit `15763ec`)
 and, from commit `01d7349`, mends clock slew in its tree stage, before the timing repair, as well as on
