@@ -32,6 +32,9 @@ set_placement_padding -global -left 1 -right 1
 set tree_root BUFx6f_ASAP7_75t_L
 set tree_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set tree_dummy_loads 0
+# a clock gate with at most this many registers drives them through its
+# tree's root buffer alone (the tree stage's collapse_gate_trees)
+set gate_tree_sinks 24
 
 # repair
 # A request crosses 150 um of spine into a north partition in about 170 ps.

@@ -51,6 +51,88 @@ if {!$tree_dummy_loads} {
 }
 clock_tree_synthesis {*}$tree_options
 
+# small gated trees
+# The builder gives every gated clock net a tree of its own, a root buffer and
+# two leaf buffers even for a few registers, and puts its spacing rule on the
+# gate's net and the root's. At the top each of the ownership table's 64
+# entry and state clock gates drives 15 or 23 registers, so the table's row
+# holds 192 BUFx6f of those trees (the top of 01d7349 had 19 and 28 BUFx6f in
+# its two densest 5 um bins there, and detailed routing left its last two
+# shorts on entry clock nets in that row). Where a level sets gate_tree_sinks,
+# a gate whose tree ends on no more registers than that keeps only its root
+# buffer, moved to the registers' centre, which then drives them all over a
+# net without the spacing rule. On a trial of this stage on the placed
+# partition's views, 78 gates lost 156 buffers; the slew check below then
+# sized 44 of the remaining root buffers up (BUFx16f is 1.19 um wide against
+# 1.62 um for three BUFx6f).
+proc collapse_gate_trees {block limit} {
+  set gates 0
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL" || [llength [$gated getITerms]] != 2} {
+      continue
+    }
+    set root [[lindex [lsearch -all -inline -not [$gated getITerms] [$inst findITerm GCLK]] 0] getInst]
+    if {![string match clkbuf* [$root getName]]} {
+      continue
+    }
+    set top [[$root findITerm Y] getNet]
+    set buffers {}
+    set sinks {}
+    set nets [list $top]
+    set plain 1
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        if {[string match BUF* [[$load getMaster] getName]]} {
+          if {![string match clkbuf* [$load getName]]} {
+            set plain 0
+          }
+          lappend buffers $load
+          lappend nets [[$load findITerm Y] getNet]
+        } elseif {[[$load getMaster] isBlock]} {
+          set plain 0
+        } else {
+          lappend sinks $iterm
+        }
+      }
+    }
+    if {!$plain || ![llength $buffers] || [llength $sinks] > $limit} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $sinks {
+      set box [[$iterm getInst] getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      $iterm disconnect
+      $iterm connect $top
+    }
+    foreach buffer $buffers {
+      set net [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      incr removed
+    }
+    $top setNonDefaultRule NULL
+    $root setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+    incr gates
+  }
+  puts "cts: $gates gated trees of at most $limit registers cut to their root buffer, $removed buffers removed"
+}
+if {[info exists gate_tree_sinks]} {
+  collapse_gate_trees $block $gate_tree_sinks
+}
+
 
 # The partition pins go back on the clock port's net before the timer reads
 # the netlist again, and the feed is then built with the resizer's buffers.
@@ -447,11 +529,169 @@ proc balance_port_registers {block all} {
 # is read. The top's balance moves its mean, so there it comes first, and the
 # repair then reads the budgets from a register at the balanced mean (the
 # first try read them from one 60 ps early and added 4,031 hold buffers).
+# late port branches
+# A late port register whose nearest delay buffer also feeds registers that
+# would then come early keeps its delay under the balance above: on a trial of
+# this stage on the placed partition's views, a probe queue's read data
+# registers stood 52.5 ps after the mean at SS at the end of the stage, behind
+# their port clock gate, a leaf buffer and a chain of delay buffers that other
+# gates share, where sign-off allows 55.5 ps and routing widens the spread.
+# At the top such a branch is taken off its chain: the gate or buffer at its
+# head gets its clock from a net further up, past delay and tree buffers but
+# never past a clock gate, at the point that brings its registers nearest
+# the mean without any of them coming more than 15 ps early (30 ps for a port
+# register). The head's own branch alone moves, and a move that leaves the
+# head's clock slower than the stage's slew limit goes back. On the same
+# trial the port registers then stood within 34.0 ps of the mean at SS, the
+# probe queue's at +16.8 ps.
+proc clock_path_up {pin} {
+  set path {}
+  for {set level 0} {$level < 16} {incr level} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {![llength $driver]} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    lappend path [list $cell $driver]
+    set pin [get_pins -quiet [get_full_name $cell]/A]
+    if {![llength $pin]} {
+      set pin [get_pins -quiet [get_full_name $cell]/CLK]
+    }
+    if {![llength $pin]} {
+      break
+    }
+  }
+  return $path
+}
+proc retap_late_port_branches {block late_limit slew_limit} {
+  set port_registers [port_registers]
+  set total 0
+  set undo {}
+  for {set round 0} {$round < 4} {incr round} {
+    lassign [::clock_arrival::measure clk] name arrivals means
+    set mean [dict get $means slow]
+    set late {}
+    dict for {pin corners} $arrivals {
+      if {[dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]
+          && [dict get $corners slow] - $mean > $late_limit} {
+        lappend late [list $pin [expr {[dict get $corners slow] - $mean}]]
+      }
+    }
+    set taken {}
+    set moves {}
+    foreach entry [lsort -real -decreasing -index 1 $late] {
+      lassign $entry pin offset
+      set path [clock_path_up $pin]
+      set best {}
+      # the head: one of the three cells nearest the register, not a delay buffer
+      for {set head 0} {$head < 3 && $head + 2 < [llength $path]} {incr head} {
+        set cell [lindex $path $head 0]
+        if {[string match delaybuf* [get_full_name $cell]]} {
+          continue
+        }
+        set sinks [clock_sinks $cell]
+        if {[llength [lmap sink $sinks {expr {[dict exists $taken $sink] ? 1 : [continue]}}]]} {
+          continue
+        }
+        set from [slow_arrival [lindex $path [expr {$head + 1}] 1]]
+        for {set tap [expr {$head + 2}]} {$tap < [llength $path]} {incr tap} {
+          # cells skipped: delay and tree buffers only
+          set skipped [get_property [lindex $path [expr {$tap - 1}] 0] ref_name]
+          if {![string match BUF* $skipped]} {
+            break
+          }
+          set gain [expr {$from - [slow_arrival [lindex $path $tap 1]]}]
+          set earliest 1.0
+          set latest -1.0
+          foreach sink $sinks {
+            set sink_pin [get_pins $sink]
+            if {![dict exists $arrivals $sink_pin]} {
+              continue
+            }
+            set moved [expr {[dict get $arrivals $sink_pin slow] - $mean - $gain}]
+            set limit [expr {[dict exists $port_registers [get_full_name [get_cells -of_objects $sink_pin]]] ? -30e-12 : -15e-12}]
+            set earliest [expr {min($earliest, $moved - $limit)}]
+            set latest [expr {max($latest, $moved)}]
+          }
+          if {$earliest < 0} {
+            break
+          }
+          if {![llength $best] || $latest < [lindex $best 2]} {
+            set best [list $cell [lindex $path $tap 1] $latest $sinks]
+          }
+        }
+      }
+      if {[llength $best] && [lindex $best 2] < $offset - 5e-12} {
+        lassign $best cell tap latest sinks
+        foreach sink $sinks {
+          dict set taken $sink 1
+        }
+        lappend moves [list $cell $tap]
+      }
+    }
+    if {![llength $moves]} {
+      break
+    }
+    foreach move $moves {
+      lassign $move cell tap
+      set inst [sta::sta_to_db_inst $cell]
+      set input [$inst findITerm A]
+      set sta_input [get_pins -quiet [get_full_name $cell]/A]
+      if {$input eq "NULL"} {
+        set input [$inst findITerm CLK]
+        set sta_input [get_pins [get_full_name $cell]/CLK]
+      }
+      set net [sta::sta_to_db_net [get_nets -of_objects $tap]]
+      # a delay buffer sized down as a link of a chain drives a branch now,
+      # so it gets back the balancer's cell
+      set driver [sta::sta_to_db_inst [get_cells -of_objects $tap]]
+      set master [$driver getMaster]
+      if {[string match delaybuf* [$driver getName]] && [$master getName] ne $::tree_root} {
+        $driver swapMaster [[ord::get_db] findMaster $::tree_root]
+      }
+      lappend undo [list $input [$input getNet] $sta_input $driver $master]
+      $input disconnect
+      $input connect $net
+    }
+    estimate_parasitics -placement
+    # a move that leaves its new clock net slow at the head goes back
+    set kept [llength $moves]
+    set reverted {}
+    set used {}
+    foreach entry $undo {
+      lassign $entry input net pin driver master
+      if {[get_property $pin slew_max] > $slew_limit} {
+        $input disconnect
+        $input connect $net
+        dict set reverted $driver $master
+        incr kept -1
+      } else {
+        dict set used $driver 1
+      }
+    }
+    dict for {driver master} $reverted {
+      if {![dict exists $used $driver]} {
+        $driver swapMaster $master
+      }
+    }
+    set undo {}
+    estimate_parasitics -placement
+    incr total $kept
+    puts "cts: round [expr {$round + 1}], [llength $moves] late port branches moved up their clock path,\
+      [expr {[llength $moves] - $kept}] moved back for slew"
+    if {!$kept} {
+      break
+    }
+  }
+  return $total
+}
+
 set ::clock_tree_built 1
 if {$level eq "idir"} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   balance_port_registers $block 1
+  retap_late_port_branches $block 25e-12 $clock_slew_limit
 }
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -482,6 +722,9 @@ detailed_placement
 # held to the mean once more.
 estimate_parasitics -placement
 balance_port_registers $block [expr {$level eq "idir"}]
+if {$level eq "idir"} {
+  retap_late_port_branches $block 25e-12 $clock_slew_limit
+}
 mend_clock_slew $clock_slew_limit
 detailed_placement
 check_placement -verbose

@@ -166,12 +166,46 @@ puts "eco: $slow_clocks clock nets with register clock pins over $clock_slew_lim
 set slow_gates [dict size [slow_macro_gates $clock_slew_limit]]
 puts "eco: $slow_gates clock gates with macro clock pins over $clock_slew_limit ps"
 
+# routing violations left in the round's input
+# The router's last report names the nets of each violation it could not
+# clear. The top of 01d7349 routed with two M4 shorts between supply via pads
+# and clock nets after eleven iterations without progress. Such nets lose
+# their wires and get new guides below, so that the router takes them up
+# afresh, and a database with violations left never stands as done.
+proc route_violation_nets {report} {
+  if {![file exists $report]} {
+    error "eco: no routing report $report"
+  }
+  set file [open $report]
+  set nets {}
+  set count 0
+  foreach line [split [read $file] \n] {
+    if {[regexp {^violation type: } $line]} {
+      incr count
+    } elseif {[regexp {^\s+srcs: (.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
+          dict set nets $name 1
+        }
+      }
+    } elseif {![regexp {^\s+(bbox|congestion information|comment) } $line] && [string trim $line] ne ""} {
+      close $file
+      error "eco: unparsed line in $report: $line"
+    }
+  }
+  close $file
+  return [list $count [dict keys $nets]]
+}
+set route_report [expr {$round == 1 ? "$build/5_2_route_drc.rpt" : "$build/5_eco_drc.rpt"}]
+lassign [route_violation_nets $route_report] route_violations violation_nets
+puts "eco: $route_violations routing violations left in the round's input, on [llength $violation_nets] signal nets"
+
 # The routed database stands when nothing fails and hold has 5 ps to spare,
 # the margin that flat timing of the die needs (hold inside a level reads a
 # few ps worse there). A repair costs a detailed route of the whole level, so
 # it is started only below the margins, and leaves them behind it.
 if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin && $tie_loads <= 1 && !$slow_clocks
-    && !$slow_gates && $source_lead <= 10} {
+    && !$slow_gates && $source_lead <= 10 && !$route_violations} {
   puts "eco: round $round, margins met"
   end_round done
 }
@@ -413,7 +447,21 @@ dict for {name pins} [net_shapes $block] {
     incr rerouted
   }
 }
-puts "eco: $rerouted nets to route again"
+foreach name $violation_nets {
+  # the report drops the escapes of the database's names
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "eco: net $name of a routing violation not found"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "eco: $rerouted nets to route again, [llength $violation_nets] of them for routing violations"
 # A repair that changed nothing needs no route (repair_timing can report a
 # slack that it reached without an edit).
 if {$rerouted == 0} {
