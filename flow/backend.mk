@@ -12,7 +12,7 @@ endif
 
 # clock tree and timing repair
 $(HASH)/cts: $(BUILD)/3_3_place.odb FORCE
-	$(call hash,$< $(CURDIR)/scripts/cts.tcl $(CURDIR)/scripts/clock_slew.tcl $(CURDIR)/scripts/source_latency.tcl $(CURDIR)/scripts/mirror.tcl $(COMMON))
+	$(call hash,$< $(CURDIR)/scripts/cts.tcl $(CURDIR)/scripts/clock_slew.tcl $(CURDIR)/scripts/port_skew.tcl $(CURDIR)/scripts/source_latency.tcl $(CURDIR)/scripts/mirror.tcl $(COMMON))
 
 $(BUILD)/4_cts.odb: $(HASH)/cts
 	$(call openroad_stage,cts,4_cts)
@@ -27,7 +27,7 @@ $(BUILD)/5_route.odb $(BUILD)/5_route.spef &: $(HASH)/route
 
 # last timing repair on the routed database
 $(HASH)/eco: $(BUILD)/5_route.odb $(BUILD)/5_route.spef FORCE
-	$(call hash,$(filter-out FORCE,$^) $(CURDIR)/scripts/eco.tcl $(CURDIR)/scripts/clock_slew.tcl $(CURDIR)/scripts/source_latency.tcl $(CURDIR)/scripts/pin_access.tcl $(COMMON))
+	$(call hash,$(filter-out FORCE,$^) $(CURDIR)/scripts/eco.tcl $(CURDIR)/scripts/clock_slew.tcl $(CURDIR)/scripts/port_skew.tcl $(CURDIR)/scripts/source_latency.tcl $(CURDIR)/scripts/pin_access.tcl $(COMMON))
 
 # Each round judges the extraction of the one before and repairs while a
 # margin is short; the last one only judges.

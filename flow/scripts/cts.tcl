@@ -372,21 +372,7 @@ proc func_setup_slack {} {
 # 30 ps early. Routing widens the spread: the top of commit 050897a, balanced
 # to 40 ps, held its port registers within 41.6 ps of the mean at SS here and
 # within 53.4 ps routed, against sign-off's 55.5 ps.
-proc port_registers {} {
-  set inputs {}
-  foreach port [all_inputs -no_clocks] {
-    if {[get_full_name $port] ne "scan_en"} {
-      lappend inputs $port
-    }
-  }
-  set registers {}
-  foreach cell [concat \
-    [get_fanout -from $inputs -flat -endpoints_only -only_cells -trace_arcs enabled] \
-    [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells -trace_arcs enabled]] {
-    dict set registers [get_full_name $cell] 1
-  }
-  return $registers
-}
+source [file join [file dirname [info script]] port_skew.tcl]
 # A delay buffer up a late port register's branch can also feed a trunk. The
 # builder pads trunks with chains of them: on the top of 0066c76 the nearest
 # delay buffer of a late ownership-table port register was, round after
@@ -398,27 +384,6 @@ proc port_registers {} {
 # delay buffer therefore goes only where every register under it stays
 # within 15 ps of the mean without it, and one whose branch holds or lies
 # under another one chosen in the round waits for the next round.
-proc clock_sinks {cell} {
-  set sinks {}
-  set cells [list $cell]
-  while {[llength $cells]} {
-    set cells [lassign $cells cell]
-    foreach out [get_pins -of_objects $cell -filter "direction == output"] {
-      foreach load [get_pins -of_objects [get_nets -of_objects $out] -filter "direction == input"] {
-        set next [get_cells -of_objects $load]
-        if {[regexp {^(BUF|INV|ICG)} [get_property $next ref_name]]} {
-          lappend cells $next
-        } else {
-          lappend sinks [get_full_name $load]
-        }
-      }
-    }
-  }
-  return $sinks
-}
-proc slow_arrival {pin} {
-  dict get [lindex [dict values [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]] 0] slow
-}
 proc removable_delay_buffers {candidates arrivals means} {
   set offsets {}
   dict for {pin corners} $arrivals {
@@ -529,163 +494,6 @@ proc balance_port_registers {block all} {
 # is read. The top's balance moves its mean, so there it comes first, and the
 # repair then reads the budgets from a register at the balanced mean (the
 # first try read them from one 60 ps early and added 4,031 hold buffers).
-# late port branches
-# A late port register whose nearest delay buffer also feeds registers that
-# would then come early keeps its delay under the balance above: on a trial of
-# this stage on the placed partition's views, a probe queue's read data
-# registers stood 52.5 ps after the mean at SS at the end of the stage, behind
-# their port clock gate, a leaf buffer and a chain of delay buffers that other
-# gates share, where sign-off allows 55.5 ps and routing widens the spread.
-# At the top such a branch is taken off its chain: the gate or buffer at its
-# head gets its clock from a net further up, past delay and tree buffers but
-# never past a clock gate, at the point that brings its registers nearest
-# the mean without any of them coming more than 15 ps early (30 ps for a port
-# register). The head's own branch alone moves, and a move that leaves the
-# head's clock slower than the stage's slew limit goes back. On the same
-# trial the port registers then stood within 34.0 ps of the mean at SS, the
-# probe queue's at +16.8 ps.
-proc clock_path_up {pin} {
-  set path {}
-  for {set level 0} {$level < 16} {incr level} {
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    if {![llength $driver]} {
-      break
-    }
-    set cell [get_cells -of_objects $driver]
-    lappend path [list $cell $driver]
-    set pin [get_pins -quiet [get_full_name $cell]/A]
-    if {![llength $pin]} {
-      set pin [get_pins -quiet [get_full_name $cell]/CLK]
-    }
-    if {![llength $pin]} {
-      break
-    }
-  }
-  return $path
-}
-proc retap_late_port_branches {block late_limit slew_limit} {
-  set port_registers [port_registers]
-  set total 0
-  set undo {}
-  for {set round 0} {$round < 4} {incr round} {
-    lassign [::clock_arrival::measure clk] name arrivals means
-    set mean [dict get $means slow]
-    set late {}
-    dict for {pin corners} $arrivals {
-      if {[dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]
-          && [dict get $corners slow] - $mean > $late_limit} {
-        lappend late [list $pin [expr {[dict get $corners slow] - $mean}]]
-      }
-    }
-    set taken {}
-    set moves {}
-    foreach entry [lsort -real -decreasing -index 1 $late] {
-      lassign $entry pin offset
-      set path [clock_path_up $pin]
-      set best {}
-      # the head: one of the three cells nearest the register, not a delay buffer
-      for {set head 0} {$head < 3 && $head + 2 < [llength $path]} {incr head} {
-        set cell [lindex $path $head 0]
-        if {[string match delaybuf* [get_full_name $cell]]} {
-          continue
-        }
-        set sinks [clock_sinks $cell]
-        if {[llength [lmap sink $sinks {expr {[dict exists $taken $sink] ? 1 : [continue]}}]]} {
-          continue
-        }
-        set from [slow_arrival [lindex $path [expr {$head + 1}] 1]]
-        for {set tap [expr {$head + 2}]} {$tap < [llength $path]} {incr tap} {
-          # cells skipped: delay and tree buffers only
-          set skipped [get_property [lindex $path [expr {$tap - 1}] 0] ref_name]
-          if {![string match BUF* $skipped]} {
-            break
-          }
-          set gain [expr {$from - [slow_arrival [lindex $path $tap 1]]}]
-          set earliest 1.0
-          set latest -1.0
-          foreach sink $sinks {
-            set sink_pin [get_pins $sink]
-            if {![dict exists $arrivals $sink_pin]} {
-              continue
-            }
-            set moved [expr {[dict get $arrivals $sink_pin slow] - $mean - $gain}]
-            set limit [expr {[dict exists $port_registers [get_full_name [get_cells -of_objects $sink_pin]]] ? -30e-12 : -15e-12}]
-            set earliest [expr {min($earliest, $moved - $limit)}]
-            set latest [expr {max($latest, $moved)}]
-          }
-          if {$earliest < 0} {
-            break
-          }
-          if {![llength $best] || $latest < [lindex $best 2]} {
-            set best [list $cell [lindex $path $tap 1] $latest $sinks]
-          }
-        }
-      }
-      if {[llength $best] && [lindex $best 2] < $offset - 5e-12} {
-        lassign $best cell tap latest sinks
-        foreach sink $sinks {
-          dict set taken $sink 1
-        }
-        lappend moves [list $cell $tap]
-      }
-    }
-    if {![llength $moves]} {
-      break
-    }
-    foreach move $moves {
-      lassign $move cell tap
-      set inst [sta::sta_to_db_inst $cell]
-      set input [$inst findITerm A]
-      set sta_input [get_pins -quiet [get_full_name $cell]/A]
-      if {$input eq "NULL"} {
-        set input [$inst findITerm CLK]
-        set sta_input [get_pins [get_full_name $cell]/CLK]
-      }
-      set net [sta::sta_to_db_net [get_nets -of_objects $tap]]
-      # a delay buffer sized down as a link of a chain drives a branch now,
-      # so it gets back the balancer's cell
-      set driver [sta::sta_to_db_inst [get_cells -of_objects $tap]]
-      set master [$driver getMaster]
-      if {[string match delaybuf* [$driver getName]] && [$master getName] ne $::tree_root} {
-        $driver swapMaster [[ord::get_db] findMaster $::tree_root]
-      }
-      lappend undo [list $input [$input getNet] $sta_input $driver $master]
-      $input disconnect
-      $input connect $net
-    }
-    estimate_parasitics -placement
-    # a move that leaves its new clock net slow at the head goes back
-    set kept [llength $moves]
-    set reverted {}
-    set used {}
-    foreach entry $undo {
-      lassign $entry input net pin driver master
-      if {[get_property $pin slew_max] > $slew_limit} {
-        $input disconnect
-        $input connect $net
-        dict set reverted $driver $master
-        incr kept -1
-      } else {
-        dict set used $driver 1
-      }
-    }
-    dict for {driver master} $reverted {
-      if {![dict exists $used $driver]} {
-        $driver swapMaster $master
-      }
-    }
-    set undo {}
-    estimate_parasitics -placement
-    incr total $kept
-    puts "cts: round [expr {$round + 1}], [llength $moves] late port branches moved up their clock path,\
-      [expr {[llength $moves] - $kept}] moved back for slew"
-    if {!$kept} {
-      break
-    }
-  }
-  return $total
-}
-
 set ::clock_tree_built 1
 if {$level eq "idir"} {
   set_propagated_clock [all_clocks]

@@ -166,6 +166,24 @@ puts "eco: $slow_clocks clock nets with register clock pins over $clock_slew_lim
 set slow_gates [dict size [slow_macro_gates $clock_slew_limit]]
 puts "eco: $slow_gates clock gates with macro clock pins over $clock_slew_limit ps"
 
+# port registers' spread on the routed database (port_skew.tcl)
+# Sign-off holds the top's port registers within 5% of the period (55.5 ps)
+# of the mean arrival at SS. Routing widened the tree stage's spread by
+# 11.8 ps on the top of 050897a (41.6 ps to 53.4 ps), and the tree stage of
+# 34d5100 left it at 43.7 ps. Over 50 ps here, the port branches more than
+# 40 ps late move up their clock path behind a new buffer, and the port
+# registers more than 40 ps early get a buffer ahead of their clock pins.
+# The partition's port registers stay within 14 ps of its mean.
+source [file join [file dirname [info script]] port_skew.tcl]
+set port_skew_limit 50e-12
+set port_skew_ok 1
+if {$level eq "idir"} {
+  lassign [port_register_spread slow] port_late port_early
+  puts [format "eco: port registers from %.1f ps (%s) to +%.1f ps (%s) of the mean at SS" \
+    [expr {[lindex $port_early 0] * 1e12}] [lindex $port_early 1] [expr {[lindex $port_late 0] * 1e12}] [lindex $port_late 1]]
+  set port_skew_ok [expr {[lindex $port_late 0] <= $port_skew_limit && -[lindex $port_early 0] <= $port_skew_limit}]
+}
+
 # routing violations left in the round's input
 # The router's last report names the nets of each violation it could not
 # clear. The top of 01d7349 routed with two M4 shorts between supply via pads
@@ -205,7 +223,7 @@ puts "eco: $route_violations routing violations left in the round's input, on [l
 # few ps worse there). A repair costs a detailed route of the whole level, so
 # it is started only below the margins, and leaves them behind it.
 if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin && $tie_loads <= 1 && !$slow_clocks
-    && !$slow_gates && $source_lead <= 10 && !$route_violations} {
+    && !$slow_gates && $source_lead <= 10 && !$route_violations && $port_skew_ok} {
   puts "eco: round $round, margins met"
   end_round done
 }
@@ -275,6 +293,14 @@ if {$slow_clocks} {
 buffer_macro_gates $clock_slew_limit
 if {$slow_gates} {
   puts "eco: a buffer behind each of $slow_gates clock gates, [dict size [slow_macro_gates $clock_slew_limit]] left over $clock_slew_limit ps"
+}
+if {!$port_skew_ok} {
+  if {[lindex $port_late 0] > $port_skew_limit} {
+    retap_late_port_branches $block 40e-12 $clock_slew_limit {BUFx6f_ASAP7_75t_L 15e-12}
+  }
+  if {-[lindex $port_early 0] > $port_skew_limit} {
+    buffer_early_port_registers 40e-12 BUFx4f_ASAP7_75t_L
+  }
 }
 # register and macro pins below the hold margin at either corner
 proc hold_endpoints {margin} {
