@@ -386,7 +386,14 @@ proc repair_on_routes {kind args} {
   }
 }
 set_case_analysis 0 [get_ports scan_en]
-repair_on_routes setup -setup_margin $setup_margin -repair_tns 100 -verbose
+# Setup is repaired only by moves that keep the routed nets: sizing, Vt swaps
+# and pin swaps. A new net (a buffer's or a clone's) has no extracted wires
+# here and reads as a pin load alone. On the third layout of the current RTL
+# round 1's repair met setup that way, and round 2 read -171.2 ps on the
+# extraction: clone10919, an AND5x1 that the repair had made for 9 loads,
+# drove 18.5 fF with 288.5 ps of slew and 208.9 ps of delay.
+repair_on_routes setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal -verbose
 unset_case_analysis [get_ports scan_en]
 repair_on_routes hold -hold_margin $hold_target -verbose
 
