@@ -388,6 +388,19 @@ the flow in ``flow/``. Overflow is that of global routing and DRC that of the de
      - 14,729 cells synthesized; two checkouts the same through the global route
      - `release_select_classes.rst`_
 
+   * - the same RTL on the flow of ``b0cda87`` (small gated trees cut to their root buffer, late port
+       branches moved up their clock path, port spread checked in the ECO stage); top laid out from the
+       synthesis of ``e91c565`` on a new build machine
+     - ``idir``
+     - ECO round 3 (stopped on ``GRT-0116`` after its setup repair)
+     - -83.1 ps on round 2's extraction (-68.4 ps on the route's)
+     - -1,685.8 ps (start TNS of round 3's setup repair)
+     - +8.3 ps (FF) on round 2's extraction
+     - 0
+     - 0 after the route's ninth iteration and after each of two ECO routes
+     - 14,729 cells synthesized; the partition rebuilt at another path gave the same databases
+     - `release_select_classes.rst`_
+
 .. _closure_fifth_pass.rst: closure_fifth_pass.rst
 .. _closure_sixth_pass.rst: closure_sixth_pass.rst
 .. _closure_seventh_pass.rst: closure_seventh_pass.rst
@@ -417,7 +430,9 @@ Layout pictures: ``idir_placed.png`` (placement, depth 24), ``idir_bank_placed.p
 ``ir_idir_bank_VSS.png`` (its static IR drop at full load), ``idir_routed.png`` and ``idir_small.png`` (the top of
 ``0066c76`` after its ECO stage), ``idir_route_e91c565.png`` and ``idir_route_01d7349.png`` (the top's first and second layouts of the
 current RTL after their route stages, drawn by ``flow/scripts/image.tcl`` with ``IMAGE_DB`` set to
-``5_route.odb``), ``idir_congestion.png`` (the
+``5_route.odb``), ``idir_route_b0cda87.png`` (its third layout after ECO round 2, ``IMAGE_DB`` set to
+``5_eco_2.odb``), ``idir_placed_34d5100.png`` and ``idir_congestion_34d5100.png`` (that layout's placement
+and global-route congestion), ``idir_congestion.png`` (the
 global-route usage of ``0066c76``), ``ir_idir_VDD.png``
 and ``ir_idir_VSS.png`` (the static IR drop of release 1.0's top at full load, from the release's
 sign-off run). The top's outline in the two depth-24 placement

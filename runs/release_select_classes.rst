@@ -4,7 +4,7 @@ Release select by class, and the top laid out for it
 The per-bank pointers of commit ``99ce56f`` kept each bank's own releases in round-robin order, but
 nothing rotated among the banks, and a lightly loaded bank's ready round could wait until the other banks'
 own traffic stopped. Commit ``f535d11`` chooses a class first. This record gives the cause, the fix, the
-bench runs before and after, the changes to the flow, and the top's two layouts as far as they have run.
+bench runs before and after, the changes to the flow, and the top's three layouts as far as they have run.
 
 Cause
 -----
@@ -233,13 +233,152 @@ route. Commit ``923bdc8`` makes this the stage's second retry for a net, and nam
 its kind, so that the hold repair's log no longer overwrites the setup repair's. The main build's ECO
 stage was started again on that commit.
 
+The second layout's ECO stage was not resumed: the build machine was replaced before its rerun on
+``923bdc8`` ended, and its build folder was lost with it.
+
+Both levels rebuilt from the repository
+---------------------------------------
+
+On the new machine both levels were built again from the committed files, 8 threads each. The
+partition's flow of ``8a0ac1b`` (its stages unchanged since ``01d7349``) gave the same ``5_eco.odb``
+(``eabb82be``) as its database of record. Its route left no violation, and its ECO stage took two
+rounds: round 1 read setup +8.1 ps and hold -0.4 ps at FF on the route's extraction and repaired 10 hold
+endpoints (22 nets routed again, one ``DRT-1231`` retry); round 2 read setup +7.4 ps and hold +7.8 ps at
+FF (+19.1 ps at SS) and stood. The top's synthesis gave the same ``1_synth.v`` as ``e91c565``, and its
+``3_3_place.odb`` (``c7236c8a``) equals the second layout's.
+
+Trials on the placed partition's views
+--------------------------------------
+
+Before the third layout, the top's tree and route stages were tried in scratch folders, 4 threads, on the
+views of the placed partition (so their figures are not those of the final views). Cell area was counted
+in 5 um bins without padding.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - densest bins after the tree stage
+     - tree stage
+     - global route, after repair
+   * - A: flow of ``8a0ac1b``
+     - 81.6%, 80.8%; 21 bins over 70%
+     - setup -17.5 ps, hold -0.5 ps, 387 hold buffers; port registers within 49.1 ps at SS
+     - setup -316.5 ps at ``scan_out[21]`` (a 655 ps wire estimate after the setup repair), so detailed
+       route was not started
+   * - B: A with the small gated trees cut to their root buffer
+     - 83.9%, 80.8%; 20 bins over 70%
+     - 78 gates, 156 buffers removed; 44 roots sized up by the slew check, 23 slew buffers; setup -18.9
+       ps, hold -4.3 ps, 414 hold buffers; port registers within 52.5 ps at SS
+     - setup -6.9 ps, hold +8.1 ps
+   * - C: A with the placement padding also given to the global placer
+     - after placement 79.9% (73.9% in A), 7 bins over 70% (1 in A)
+     - not run to the end
+     - not run
+   * - E: B with late port branches moved up their chain
+     - as B
+     - setup +0.8 ps, hold -3.3 ps, 407 hold buffers; port registers within 34.0 ps at SS (the probe
+       queue's read data from +52.5 to +16.8 ps); 1 of 6 moves kept, 5 moved back for slew
+     - not run
+
+In every trial the densest bins hold the ownership table's entry registers: the densest bin of B's
+``4_cts.odb`` (x 165 to 170 um, y 100 to 105 um) holds 28 scan flops, 7 clock gates and 11 root buffers,
+the flops alone 41% of the bin. Cutting the gated trees takes out buffers and the spacing-rule nets
+between them, but the slew check sizes the remaining roots up, so the peak density stays where it was.
+Padding for the global placer (C) made placement denser in more bins, and was not kept. Commit
+``34d5100`` keeps B and E in the tree stage.
+
+Routing violations in the ECO stage
+-----------------------------------
+
+The ECO stage did nothing of its own for violations that the route left: a round whose timing met its
+margins stood as done with them, and one that repaired rerouted only the nets that its repair changed.
+From ``34d5100`` the nets named in the routing report of the round's input lose their wires and get new
+guides, and a round stands as done only with no violation in its input. The report's parser stops the
+stage on a line it does not know; it was seen to fail on a report with an unknown line. On the
+partition's route stage report after its fourth iteration it found 1 violation on ``net2002``, and 36 on
+24 signal nets after the third.
+
+Third layout
+------------
+
+The top of ``34d5100``, 8 threads, on the partition's final views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure (flow's own timing, port paths tightened)
+   * - tree stage
+     - 78 gated trees cut to their root buffer (156 buffers); slew: 47 clock nets and 16 macro clock
+       gates over 48 ps, 47 drivers sized up and 37 buffers added, none left; partition registers 2.5 ps
+       after the top's mean at SS (20.3 ps at FF), one source buffer; 5 late port branches moved and all
+       5 moved back for slew, in both balances; before repair setup -255.6 ps and hold -50.5 ps; after
+       repair setup +1.2 ps and hold +2.0 ps, 277 hold buffers (239 in the second layout); port
+       registers within 42.2 ps (SS) and 27.8 ps (FF) of the mean arrival (398.0 and 228.6 ps)
+   * - global route
+     - no overflow (24.7% usage); setup -86.5 ps and hold -3.3 ps before repair, +2.6 ps and +8.0 ps
+       after
+   * - detailed route
+     - violations after each iteration: 12,917, 3,436, 2,903, 197, 29, 2, 1, 1 and 0 after the ninth;
+       42 minutes of routing (4 h 11 min and 2 shorts left in the second layout); no antenna violation;
+       design area 67,288 um2 at 83% utilization (the router's report)
+   * - ECO round 1, on the route's extraction
+     - setup -68.4 ps, hold +9.2, +4.1 and -1.3 ps at SS, TT and FF; partition registers 11.9 ps before
+       the top's mean at SS; 2 register clock nets over 60 ps; port registers from -41.8 ps to +38.9 ps
+       of the mean at SS (``u_ownership_table.g_grant[3].bank_grant_valid`` and
+       ``u_queue6.probe_data[30]``); no routing violation in its input. Setup repaired to +0.8 ps on
+       estimated wires (45 resizes, 22 pin swaps, 8 clones), 2 clock slew buffers, 9 hold endpoints
+       repaired, 223 nets routed again: 3,133, 888, 696, 119, 44 and 0 violations, 42 minutes
+   * - ECO round 2
+     - setup -171.2 ps (63 endpoints, worst at ``u_ownership_table.releasing_onehot[1]``), hold +16.9,
+       +9.8 and +1.7 ps at SS, TT and FF; port registers from -40.6 to +38.5 ps. The setup repair stopped
+       twice on ``RSZ-0074`` (``net4207``, ``fanout4209/Y``), and its retry without buffering moves ended
+       at +0.7 ps (16 resizes, 11 pin swaps, 2 clones); 3 hold endpoints repaired; 174 nets routed again:
+       2,532, 748, 541, 61, 16, 4, 4 and 0 violations
+   * - ECO round 3
+     - setup -83.1 ps (59 endpoints, worst at ``u_ownership_table.last_release[22]``), hold +16.2, +12.0
+       and +8.3 ps at SS, TT and FF; port registers from -40.7 to +38.6 ps; repaired to +0.5 ps on
+       estimated wires (13 resizes, 13 pin swaps, 1 clone); the incremental global route of the 78 changed
+       nets then ended with congestion (``GRT-0116``) and the stage stopped
+
+The densest bins of ``4_cts.odb`` lie in the same row as before, at x 170 to 185 um, y 105 to 110 um:
+82.9%, 81.9% and 80.2% (84.8% and 84.3% in the second layout). The densest holds 35 scan flops, 4 clock
+gates and 5 BUFx16f root buffers. Under the 64 entry and state gates stand 97 buffers (204 in trial A, 192 of
+them BUFx6f). The latest port registers are ``bank_dir_ready`` (+43.7 ps) and
+``u_reset_sync.first`` (+42.9 ps), behind a slew buffer on the free-running register tree
+(``clock_slew_buffer7363``) and eleven delay buffers; moving their branch up that chain gave a clock slew
+over 48 ps at the slew buffer, so the move went back. The global route's congestion is drawn in
+``idir_congestion_34d5100.png``, the placement in ``idir_placed_34d5100.png``, and the database of ECO
+round 2, routed without violation, in ``idir_route_b0cda87.png``.
+
+The route stage now ends clean in 42 minutes, but the ECO rounds do not converge: the route's
+extraction read setup -68.4 ps, each round's repair met setup on estimated wires for the nets that it
+changed, and the next round read the same paths of the release select (``releasing_onehot``,
+``last_release``) at -171.2 and -83.1 ps once those nets were routed and extracted in the dense row. Round 3's repair moved 13 cells there, and the incremental global route
+of its 78 nets could not end without congestion. Round 2's worst path, read in a scratch session on
+round 1's database and extraction (SS, ``func``), runs from ``u_ownership_table.g_entry[16].entry_own``
+through ``clone10919``, an AND5x1 that round 1's repair had cloned for 9 loads: on its routed net it drove
+18.5 fF with 288.5 ps of slew and 208.9 ps of delay. The repair had read the clone's new net without
+wires, since a net that the ECO stage makes has no extracted parasitics.
+
+From commit ``48ff877`` the ECO stage repairs setup only by moves that keep the routed
+nets (sizing, Vt swaps and pin swaps; no buffering, no cloning and no buffer removal). Tried on a copy of
+round 3's inputs in a scratch folder (8 threads), the repair went from -83.1 ps to +0.1 ps with 12
+resizes and 11 pin swaps, 73 nets were left to route again, the incremental global route ended without
+congestion and the detailed route started (434 violations early in its first iteration); the scratch round had not ended
+when this record was written.
+
 Not run
 -------
 
-The second layout's ECO stage, finish, the top's sign-off, flat timing of the die and the project's checks
-have not run to an end: the ECO stage's first round stopped on ``RSZ-0074``, which its retry did not
-clear on this net, and its rerun on ``923bdc8`` had not ended when this record was written. The route's last violations must be cleared by the ECO stage's
-detailed route or by a scripted fix before sign-off's DRC can pass. Two levers on the entry clock row were
-not tried: fewer or smaller buffers behind the entry clock gates, and the clock nets' double-spacing rule
-in that row. The checkouts have not been compared past the global route on this commit, nor past the route
-stage on any commit of the current RTL.
+The third layout's ECO stage stopped in round 3 (``GRT-0116``); finish, the top's whole sign-off, flat
+timing of the die and the project's checks have not run on it. What was not tried: an ECO repair to a
+setup margin above zero for the changed nets, an incremental global route that may end with congestion
+for the router to clear, and more room for the ownership table's entry registers at placement. The
+partition's whole sign-off passed on this machine (SIGNOFF PASS, 29 checks, and 28 with ``--record``,
+whose figures are in ``signoff.csv``). A second build of the partition at another path, on the flow of
+``b0cda87`` (its ECO stage on that commit's scripts), gave the same ``5_eco.odb``, ``final.odb``
+(``0dca461b``), netlist, abstract, timing views and latency files, a SPEF that differs in its date line
+and a GDS that differs only in the dates of its library and structure records (a record-by-record
+comparison with those dates left out). The top's checkouts were not compared on this commit.

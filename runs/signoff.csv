@@ -20,15 +20,15 @@ idir_bank,bench_lookup_cycles,6
 idir_bank,bench_request_interval_cycles,2
 idir_bank,bench_window_end_ns,5933.08
 idir_bank,bench_window_start_ns,5043.48
-idir_bank,cell_area_um2,2692.65
+idir_bank,cell_area_um2,2695.01
 idir_bank,core_area_um2,15274.4
 idir_bank,die_area_um2,15827.8
 idir_bank,excepted_endpoints,0
 idir_bank,exceptions,1
-idir_bank,hold_slack_ns,0.00796
+idir_bank,hold_slack_ns,0.007756
 idir_bank,period_ns,1.111
-idir_bank,power_mw,15.7113
-idir_bank,setup_slack_ns,0.007144
+idir_bank,power_mw,15.7151
+idir_bank,setup_slack_ns,0.007374
 idir_bank,synth_cells,14291
 idir_bank,timed_endpoints,15908
-idir_bank,wire_length_um,137927
+idir_bank,wire_length_um,138204

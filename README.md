@@ -36,21 +36,30 @@ sign-off. At commit `82e365d`, two clean clones at different paths gave byte-ide
 netlist, SPEF, GDS and views at every stage, and the same top through the route stage.
 
 The top's RTL has changed since release 1.0 (below), and the top of the current RTL is not signed off
-(`signoff/pending`, `top_layout`). Its latest layout, from the synthesis of commit `e91c565` on the flow of
-commit `01d7349`, is routed with 2 violations left (shorts on M4 between supply via pads and two
-entry clock-gate nets, in the ownership table's densest row), its ECO stage stopped in the first round's
-setup repair (`RSZ-0074` on one net, which the stage's retry did not clear; commit `923bdc8` retries
-such a repair without buffering moves, and the stage's rerun on it has not ended), and its finish and
-sign-off have not run
-([record](runs/release_select_classes.rst)). The top's flow pads every cell by one site (commit `15763ec`)
-and, from commit `01d7349`, mends clock slew in its tree stage, before the timing repair, as well as on
-the routed database.
-The last top with a whole sign-off run, that of commit `0066c76` on the RTL of `99ce56f`, failed `clocks`
-alone ([record](runs/release_select_and_bist_status.rst), [port skew](runs/top_port_skew.rst)). The
-partition is unchanged since `82e365d` (its tree and ECO stages, run again on the flow of `01d7349`, gave
-the same databases) and signs off with `--release` at setup +7.4 ps and hold +19.1,
-+11.6 and +7.8 ps at SS, TT and FF. The top's rows in the table below give the build of `0066c76` where
-they name it, and release 1.0's layout elsewhere.
+(`signoff/pending`, `top_layout`). Its third layout, from the synthesis of commit `e91c565` on the flow of
+commit `b0cda87` (tree stage of `34d5100`, whose `4_cts.odb` the later commit reproduces), routed
+without violation in 42 minutes. Its ECO stage read setup -68.4 ps on the route's extraction and routed
+two rounds of repair without violation, but each repair, met on estimated wires, read -171.2 and
+-83.1 ps on the next round's extraction, and the third round stopped when the incremental global route
+of its changed nets ended with congestion (`GRT-0116`). Its finish, whole sign-off, flat timing and the project's checks have not run. Commit
+`48ff877` limits the ECO stage's setup repair to sizing, Vt swaps and pin swaps, since the clones and
+buffers that it made had no extracted wires; that flow has not been run to an end
+([record](runs/release_select_classes.rst)). The top's flow pads every cell by one site (commit `15763ec`),
+mends clock slew in its tree stage (commit `01d7349`), cuts each clock gate's tree of at most 24 registers
+to its root buffer and moves late port branches up their clock path (commit `34d5100`), and in its ECO
+stage routes again the nets of any routing violation left and checks the port registers' spread on the
+extracted top (commits `34d5100` and `b0cda87`).
+The last finished top layout is that of commit `0066c76`, on the RTL of `99ce56f`: it carries the
+mend of `BIST_STATUS` through `rst_n` but the per-bank release pointers, under which a lightly loaded
+bank's ready round waits for the other banks' own traffic. Its whole sign-off run failed `clocks` alone
+([record](runs/release_select_and_bist_status.rst), [port skew](runs/top_port_skew.rst)). The last
+signed-off top is release 1.0 (commit `1aac9d1`), which carries both defects: one round-robin pointer over
+all entries in the release select, so that a ready own round could wait thousands of cycles, and
+`BIST_STATUS` able to read done 1 with a failed run's fail bits cleared after `rst_n`. The partition is
+unchanged since `82e365d`: rebuilt from the repository on a new build machine it gave the same ECO
+database (`eabb82be`), and its whole sign-off run there passed (SIGNOFF PASS, 29 checks, setup +7.4 ps,
+hold +7.8 ps). The top's rows in the table below give the build of `0066c76` where they name it, and
+release 1.0's layout elsewhere.
 
 The RTL was frozen at commit `8cc3dcb`. Three changes followed, each for a failing report or test. Commit
 `7624a05` gates the probe-queue register files' clocks by their enables, because their sixteen 25 fF clock
@@ -69,7 +78,7 @@ failing test.
 |---|---|---|---|---|
 | lookup, request port to probe, uncontended | at most 7 cycles | 6 | bench `+test=latency` | closed |
 | request interval per bank, full load | at most 2.0 cycles | 2.000 | bench `+test=workload` | closed |
-| whole sign-off of the top of the current RTL | SIGNOFF PASS | not run: the layout of `01d7349` is routed with 2 violations left, at setup -55.4 ps and hold +0.2 ps at FF on its extraction, and its ECO stage stopped on a repair error. The build of `0066c76` failed `clocks` alone (86.8 ps at SS), with setup +4.2 ps, hold +10.8, +9.2 and +8.2 ps, and flat timing setup +3.6 ps, hold +10.8, +9.2 and +7.8 ps (estimates, typical-only SRAM views) | `signoff run signoff/idir.toml`, `scripts/flat_timing.sh` | open (no top layout of the current RTL) |
+| whole sign-off of the top of the current RTL | SIGNOFF PASS | not run: the layout of `b0cda87` is routed without violation, and its ECO stage stopped in round 3 on `GRT-0116` after reading setup -68.4, -171.2 and -83.1 ps on the extractions of its rounds (hold at least +1.7 ps). The build of `0066c76` failed `clocks` alone (86.8 ps at SS), with setup +4.2 ps, hold +10.8, +9.2 and +8.2 ps, and flat timing setup +3.6 ps, hold +10.8, +9.2 and +7.8 ps (estimates, typical-only SRAM views) | `signoff run signoff/idir.toml`, `scripts/flat_timing.sh` | open (no top layout of the current RTL) |
 | setup and hold, func and shift, SS, TT and FF, extracted | no negative slack | partition setup +7.1 ps, hold +8.0 ps; top setup +0.7 ps, hold +4.2 ps (estimates, typical-only SRAM views) | `signoff run --release` at both levels on the release build | closed |
 | hold margin kept for flat timing (project's own) | 5 ps at every corner | partition +15.7, +11.1 and +8.0 ps at SS, TT and FF; top +10.2, +8.2 and +4.2 ps | `signoff run --release` at both levels on the release build; the top of `0066c76` keeps +10.8, +9.2 and +8.2 ps in its sign-off run | missed in release 1.0 at the top's FF corner (0.8 ps short); met in the build of `0066c76` |
 | flat timing of the die, every mode and corner | no negative slack | setup +0.7 ps at SS in `func`; hold +6.9, +8.2 and +4.2 ps at SS, TT and FF in `func`; `shift` passes | `scripts/flat_timing.sh` in `make signoff` on the release build, with the port reference then taken over the whole die | closed |
