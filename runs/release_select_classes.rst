@@ -366,16 +366,20 @@ From commit ``48ff877`` the ECO stage repairs setup only by moves that keep the 
 nets (sizing, Vt swaps and pin swaps; no buffering, no cloning and no buffer removal). Tried on a copy of
 round 3's inputs in a scratch folder (8 threads), the repair went from -83.1 ps to +0.1 ps with 12
 resizes and 11 pin swaps, 73 nets were left to route again, the incremental global route ended without
-congestion and the detailed route started (434 violations early in its first iteration); the scratch round had not ended
-when this record was written.
+congestion, and the detailed route ended clean after ten iterations (1,224, 334, 266, 37, 16, 4, 2, 1,
+1 and 0 violations). The scratch round 4 then read setup -56.2 ps on that round's extraction, hold +16.2,
++11.9 and +8.2 ps at SS, TT and FF, and port registers from -40.7 to +38.5 ps. The repair without new nets
+does not stop the stage, but the routed paths still miss: the nets that a repair touches in the dense row
+come out slower once routed again than their global-route estimate, whatever the move.
 
 Not run
 -------
 
 The third layout's ECO stage stopped in round 3 (``GRT-0116``); finish, the top's whole sign-off, flat
-timing of the die and the project's checks have not run on it. What was not tried: an ECO repair to a
-setup margin above zero for the changed nets, an incremental global route that may end with congestion
-for the router to clear, and more room for the ownership table's entry registers at placement. The
+timing of the die and the project's checks have not run on it, nor has the ECO stage of ``48ff877`` in
+the main build. What was not tried: an ECO repair to a setup margin above zero for the changed nets, more
+setup margin for the release select's paths before routing, and more room for the ownership table's
+entry registers at placement. The
 partition's whole sign-off passed on this machine (SIGNOFF PASS, 29 checks, and 28 with ``--record``,
 whose figures are in ``signoff.csv``). A second build of the partition at another path, on the flow of
 ``b0cda87`` (its ECO stage on that commit's scripts), gave the same ``5_eco.odb``, ``final.odb``

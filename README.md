@@ -43,7 +43,8 @@ two rounds of repair without violation, but each repair, met on estimated wires,
 -83.1 ps on the next round's extraction, and the third round stopped when the incremental global route
 of its changed nets ended with congestion (`GRT-0116`). Its finish, whole sign-off, flat timing and the project's checks have not run. Commit
 `48ff877` limits the ECO stage's setup repair to sizing, Vt swaps and pin swaps, since the clones and
-buffers that it made had no extracted wires; that flow has not been run to an end
+buffers that it made had no extracted wires; on a copy of round 3's inputs it routed clean, and the
+next round still read setup -56.2 ps
 ([record](runs/release_select_classes.rst)). The top's flow pads every cell by one site (commit `15763ec`),
 mends clock slew in its tree stage (commit `01d7349`), cuts each clock gate's tree of at most 24 registers
 to its root buffer and moves late port branches up their clock path (commit `34d5100`), and in its ECO
